@@ -67,7 +67,8 @@
       "+test=credits",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=queues"
     ]
   },
   "spec": "doc/interface.rst",

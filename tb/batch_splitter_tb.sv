@@ -14,6 +14,7 @@ module batch_splitter_tb;
 
   // Build of the block
   localparam int TABLE_DEPTH = 24;
+  localparam int QUEUE_SLOTS = 16;
 
   // Register numbers and reset values
   localparam logic [5:0] CONTROL        = 6'd0;
@@ -203,6 +204,7 @@ module batch_splitter_tb;
   int          credit_delay_min [4];
   int          credit_delay_max [4];
   logic        credit_hold [4];
+  logic        credit_every_cycle [4];
   logic        early_credits [4];
   logic        reset_with_core [4];
   int unsigned cluster_seed [4];
@@ -232,6 +234,7 @@ module batch_splitter_tb;
       .credit_delay_min       (credit_delay_min[n]),
       .credit_delay_max       (credit_delay_max[n]),
       .credit_hold            (credit_hold[n]),
+      .credit_every_cycle     (credit_every_cycle[n]),
       .early_credits          (early_credits[n]),
       .reset_with_core        (reset_with_core[n]),
       .seed                   (cluster_seed[n]),
@@ -250,6 +253,7 @@ module batch_splitter_tb;
       credit_delay_min[n] = 1;
       credit_delay_max[n] = 2;
       credit_hold[n]      = 1'b0;
+      credit_every_cycle[n] = 1'b0;
       early_credits[n]    = 1'b0;
       reset_with_core[n]  = 1'b1;
       cluster_seed[n]     = 0;
@@ -364,7 +368,6 @@ module batch_splitter_tb;
   bit     beat_draw_start [MAX_BEATS];
   int     beat_draw [MAX_BEATS];
   longint beat_take_cycle [MAX_BEATS];
-  int     draw_first_beat [MAX_DRAWS];
   int     draw_end_beat [MAX_DRAWS];
   bit     draw_has_last [MAX_DRAWS];
   bit     draw_incomplete [MAX_DRAWS];
@@ -383,6 +386,7 @@ module batch_splitter_tb;
   int     batch_close_beat [MAX_BATCHES];
   int     batch_step [MAX_BATCHES];
   int     batch_r1 [MAX_BATCHES];
+  bit     batch_r1_full [MAX_BATCHES];
   bit     batch_r2 [MAX_BATCHES];
 
   logic [279:0] file_values [$];
@@ -503,7 +507,7 @@ module batch_splitter_tb;
     return 32'(step_mem[step][15:0]);
   endfunction
 
-  // Step in force at a beat of a case, the last one wins on a tie
+  // Step in force at a beat of a case, the later of two at one beat
   function automatic int step_at(input int id, input int beat);
     int found;
     found = case_step_base[id];
@@ -515,7 +519,7 @@ module batch_splitter_tb;
     return found;
   endfunction
 
-  // Step that a batch opens with; a CONTROL of 0 waits for the next step
+  // Step that a batch opens with, passing over steps with CONTROL 0
   function automatic int opening_step(input int id, input int beat);
     int step;
     step = step_at(id, beat);
@@ -576,7 +580,6 @@ module batch_splitter_tb;
         end
         draw                  = draws_loaded;
         draws_loaded++;
-        draw_first_beat[draw] = number;
         draw_id_of[draw]      = int'(beat[271:256]);
         beat_draw_start[number] = 1'b1;
       end else begin
@@ -655,6 +658,7 @@ module batch_splitter_tb;
         batch_r1[batch] = (int'(triangle_bound) < int'(vertex_bound) / 3) ? int'(triangle_bound) :
                           int'(vertex_bound) / 3;
       end
+      batch_r1_full[batch] = batch_r1[batch] > 0 && vertex_bound == TABLE_DEPTH && triangle_bound == 64;
       batch_r2[batch] = draw_mesh[draw];
 
       // Decode the expected words against the stream
@@ -860,11 +864,14 @@ module batch_splitter_tb;
   int          batches_seen [4];
   int          batches_drained [4];
   int          credits_seen [4];
+  int          vertex_lists [4];
+  int          topology_lists [4];
 
   // Counts over the run
   int     core_resets;
   int     register_resets;
   int     r1_checked;
+  int     r1_full_checked;
   int     r2_checked;
   int     choices_checked;
   bit     measure_latency;
@@ -901,6 +908,8 @@ module batch_splitter_tb;
       batches_seen[n]      = 0;
       batches_drained[n]   = 0;
       credits_seen[n]      = 0;
+      vertex_lists[n]      = 0;
+      topology_lists[n]    = 0;
       credit_count[n]      = 16;
       epoch_batches[n]     = 0;
       epoch_credits[n]     = 0;
@@ -918,6 +927,7 @@ module batch_splitter_tb;
     core_resets      = 0;
     register_resets  = 0;
     r1_checked       = 0;
+    r1_full_checked  = 0;
     r2_checked       = 0;
     choices_checked  = 0;
     measure_latency  = 1'b0;
@@ -1030,6 +1040,9 @@ module batch_splitter_tb;
       end
       if (batch_r1[batch] > 0) begin
         r1_checked++;
+        if (batch_r1_full[batch]) begin
+          r1_full_checked++;
+        end
         if (int'(data[47:40]) != batch_r1[batch] || int'(data[39:32]) != 3 * batch_r1[batch]) begin
           fail($sformatf("R1: all-distinct batch with %0d vertices and %0d triangles, expected %0d and %0d",
                          data[39:32], data[47:40], 3 * batch_r1[batch], batch_r1[batch]));
@@ -1211,7 +1224,7 @@ module batch_splitter_tb;
     end
   endfunction
 
-  // Apply every logged credit; with every batch credited the counts are back at 16
+  // Apply every logged credit, and return the counts to 16 once every batch is credited
   function automatic void predictor_flush();
     bit settled;
     while (pulse_cycle.size() > 0) begin
@@ -1275,14 +1288,25 @@ module batch_splitter_tb;
       for (int n = 0; n < 4; n++) begin
         if (topology_valid[n] && topology_ready[n]) begin
           topology_in(n, topology_data[n], topology_last[n]);
+          topology_lists[n] += int'(topology_last[n]);
           last_progress = cycle;
         end
         if (vertex_valid[n] && vertex_ready[n]) begin
           vertex_in(n, vertex_data[n], vertex_last[n]);
+          vertex_lists[n] += int'(vertex_last[n]);
           last_progress = cycle;
         end
         if (cluster_credit[n]) begin
           credit_in(n);
+        end
+
+        // A batch keeps its slot until both ports have sent it, so neither port can lead by more than the slots
+        if ((vertex_valid[n] && vertex_ready[n] && vertex_last[n] &&
+             vertex_lists[n] == topology_lists[n] + QUEUE_SLOTS + 1) ||
+            (topology_valid[n] && topology_ready[n] && topology_last[n] &&
+             topology_lists[n] == vertex_lists[n] + QUEUE_SLOTS + 1)) begin
+          fail($sformatf("cluster %0d: %0d vertex lists and %0d topology streams sent, more than %0d slots apart",
+                         n, vertex_lists[n], topology_lists[n], QUEUE_SLOTS));
         end
       end
     end
@@ -1323,8 +1347,9 @@ module batch_splitter_tb;
     end
   endtask
 
-  // Register accesses through the driver, served from one process so that Verilator does not inline the
-  // driver's timed body at every call
+  // Register accesses through the driver.
+  // Each timed task runs in one process of its own, because Verilator copies a timed body into every call
+  // site and the build grows with each one.
   logic        register_access_write;
   logic [5:0]  register_access_address;
   logic [31:0] register_access_wdata;
@@ -1402,8 +1427,8 @@ module batch_splitter_tb;
   end
 
   task automatic write_configuration_body(input logic [31:0] triangle_bound, input logic [31:0] vertex_bound,
-                                     input logic [31:0] control);
-    // Precede the values with others in quick succession; the core must end with the last ones.
+                                          input logic [31:0] control);
+    // Precede the values with others in quick succession, after which the core must hold the last ones.
     // Skip this while CONTROL is 0, because a stalled batch would open with the passing values.
     if (scramble_writes && shadow_control[3:0] != 4'h0) begin
       write_register(VERTEX_BOUND, vertex_bound ^ 32'h5);
@@ -1417,7 +1442,7 @@ module batch_splitter_tb;
     wait_core(100);
   endtask
 
-  // Serve write_configuration from one process; Verilator would otherwise inline its timed body at every call
+  // One process for write_configuration
   logic [31:0] write_configuration_triangle_bound;
   logic [31:0] write_configuration_vertex_bound;
   logic [31:0] write_configuration_control;
@@ -1430,7 +1455,8 @@ module batch_splitter_tb;
     forever begin
       wait (write_configuration_go);
       write_configuration_go = 1'b0;
-      write_configuration_body(write_configuration_triangle_bound, write_configuration_vertex_bound, write_configuration_control);
+      write_configuration_body(write_configuration_triangle_bound, write_configuration_vertex_bound,
+                               write_configuration_control);
       write_configuration_busy = 1'b0;
     end
   end
@@ -1474,7 +1500,7 @@ module batch_splitter_tb;
     wait_core(40);
   endtask
 
-  // Serve wait_resolved from one process; Verilator would otherwise inline its timed body at every call
+  // One process for wait_resolved
   bit wait_resolved_busy;
   bit wait_resolved_go;
 
@@ -1498,7 +1524,7 @@ module batch_splitter_tb;
 
   // Queue the batches of beats first to stop - 1 of a case and offer the beats
   task automatic play_body(input int id, input int first, input int stop, input logic [3:0] control_override,
-                      input bit write_config);
+                           input bit write_config);
     int base;
     int expected;
     int step;
@@ -1546,7 +1572,7 @@ module batch_splitter_tb;
     end
   endtask
 
-  // Serve play from one process; Verilator would otherwise inline its timed body at every call
+  // One process for play
   int play_id;
   int play_first;
   int play_stop;
@@ -1611,7 +1637,7 @@ module batch_splitter_tb;
     $display("[%0t ps] %s: %0d of %0d batches matched", $time, phase, sequence_done, sequence_total);
   endtask
 
-  // Serve wait_idle from one process; Verilator would otherwise inline its timed body at every call
+  // One process for wait_idle
   string wait_idle_phase;
   int wait_idle_stall_limit;
   bit wait_idle_busy;
@@ -1658,7 +1684,7 @@ module batch_splitter_tb;
     $display("[%0t ps] %s: STATUS %h", $time, phase, value);
   endtask
 
-  // Serve check_status from one process; Verilator would otherwise inline its timed body at every call
+  // One process for check_status
   string check_status_phase;
   bit check_status_busy;
   bit check_status_go;
@@ -1706,7 +1732,7 @@ module batch_splitter_tb;
     end
   endtask
 
-  // Serve clear_status from one process; Verilator would otherwise inline its timed body at every call
+  // One process for clear_status
   bit clear_status_busy;
   bit clear_status_go;
 
@@ -1796,9 +1822,10 @@ module batch_splitter_tb;
   endfunction
 
   // Pulse one or both resets from now, then make the first accesses after them
-  task automatic pulse_resets_body(input bit core, input bit register, input real core_length, input real register_length,
-                              input int restart_id, input int restart_first, input int restart_stop,
-                              input bit restart_write, input logic [3:0] restart_override);
+  task automatic pulse_resets_body(input bit core, input bit register, input real core_length,
+                                   input real register_length, input int restart_id, input int restart_first,
+                                   input int restart_stop, input bit restart_write,
+                                   input logic [3:0] restart_override);
     logic [31:0] value;
     #(clear_of_edges($realtime) - $realtime);
     fork
@@ -1854,7 +1881,7 @@ module batch_splitter_tb;
     join
   endtask
 
-  // Serve pulse_resets from one process; Verilator would otherwise inline its timed body at every call
+  // One process for pulse_resets
   bit pulse_resets_core;
   bit pulse_resets_register;
   real pulse_resets_core_length;
@@ -1873,7 +1900,9 @@ module batch_splitter_tb;
     forever begin
       wait (pulse_resets_go);
       pulse_resets_go = 1'b0;
-      pulse_resets_body(pulse_resets_core, pulse_resets_register, pulse_resets_core_length, pulse_resets_register_length, pulse_resets_restart_id, pulse_resets_restart_first, pulse_resets_restart_stop, pulse_resets_restart_write, pulse_resets_restart_override);
+      pulse_resets_body(pulse_resets_core, pulse_resets_register, pulse_resets_core_length,
+                        pulse_resets_register_length, pulse_resets_restart_id, pulse_resets_restart_first,
+                        pulse_resets_restart_stop, pulse_resets_restart_write, pulse_resets_restart_override);
       pulse_resets_busy = 1'b0;
     end
   end
@@ -2037,7 +2066,7 @@ module batch_splitter_tb;
     end
   endtask
 
-  // Serve measure_rate from one process; Verilator would otherwise inline its timed body at every call
+  // One process for measure_rate
   int measure_rate_id;
   string measure_rate_figure;
   real measure_rate_limit;
@@ -2188,10 +2217,11 @@ module batch_splitter_tb;
 
   task automatic test_bounds();
     test_stream("bounds", 10, 15, 20);
-    $display("R1: %0d headers of all-distinct draws held as many whole triangles as the bounds allow",
-             r1_checked);
-    if (r1_checked == 0) begin
-      fail("R1: no all-distinct batch was checked");
+    $display("R1: %0d headers of all-distinct draws held as many whole triangles as the bounds allow", r1_checked);
+    $display("R1: %0d of them at bounds %0d and 64, each with %0d vertices and %0d triangles", r1_full_checked,
+             TABLE_DEPTH, 3 * (TABLE_DEPTH / 3), TABLE_DEPTH / 3);
+    if (r1_full_checked == 0) begin
+      fail($sformatf("R1: no all-distinct batch at bounds %0d and 64 was checked", TABLE_DEPTH));
     end
   endtask
 
@@ -2255,7 +2285,7 @@ module batch_splitter_tb;
     clusters_ready(0);
     clusters_credits(1, 2, 1'b0);
 
-    // R7: each cluster case fills the queues, and the workload case that follows it under the same CONTROL is measured
+    // R7: fill the queues with a cluster case, then measure the workload case behind it
     $display("Phase R7 with CONTROL 0x1");
     rate_override  = 4'h1;
     rate_lead_case = one_triangle;
@@ -2420,6 +2450,82 @@ module batch_splitter_tb;
     clear_status();
   endtask
 
+  // Fill the slots of one cluster behind a held port, with its credit pin high so that only the slots limit it
+  task automatic fill_queue(input int n, input int id, input bit hold_topology);
+    string port;
+    int    vertex_start;
+    int    topology_start;
+    int    waited;
+    int    free_sent;
+    int    held_sent;
+
+    port = hold_topology ? "topology" : "vertex";
+    $display("Phase cluster %0d with its %s port held and its credit pin high", n, port);
+    clusters_ready(0);
+    clusters_credits(1, 2, 1'b0);
+    credit_every_cycle[n] = 1'b1;
+    if (hold_topology) begin
+      topology_hold[n] = 1'b1;
+    end else begin
+      vertex_hold[n] = 1'b1;
+    end
+    vertex_start   = vertex_lists[n];
+    topology_start = topology_lists[n];
+    play(id, 0, case_beats[id], 4'(1 << n), 1'b1);
+
+    // Wait for the index port to stall on the full queue
+    waited = 0;
+    while (source_stall < 300 && waited < 8000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    free_sent = hold_topology ? vertex_lists[n] - vertex_start : topology_lists[n] - topology_start;
+    held_sent = hold_topology ? topology_lists[n] - topology_start : vertex_lists[n] - vertex_start;
+    $display("[%0t ps] cluster %0d: %0d batches sent on the free port and %0d on the held one, %0d beats waiting",
+             $time, n, free_sent, held_sent, source_pending);
+    if (source_stall < 300) begin
+      fail($sformatf("cluster %0d: the index port did not stall behind the held %s port", n, port));
+    end
+    if (free_sent != QUEUE_SLOTS || held_sent != 0) begin
+      fail($sformatf("cluster %0d: %0d batches sent on the free port with the %s port held, expected %0d", n,
+                     free_sent, port, QUEUE_SLOTS));
+    end
+
+    // Release the held port with stalls, so that it stays behind while the slots turn over
+    if (hold_topology) begin
+      topology_hold[n]  = 1'b0;
+      topology_stall[n] = 60;
+    end else begin
+      vertex_hold[n]  = 1'b0;
+      vertex_stall[n] = 60;
+    end
+    wait_idle($sformatf("cluster %0d queue behind the %s port", n, port), 4000);
+    credit_every_cycle[n] = 1'b0;
+    check_status($sformatf("cluster %0d queue", n));
+    if (status_known[n] != 1'b1 || status_expect[n] != 1'b1) begin
+      fail($sformatf("bench: the credit pin of cluster %0d did not make its overflow bit known", n));
+    end
+    clear_status();
+  endtask
+
+  task automatic test_queues();
+    int triangle_case;
+    int vertex_case;
+    triangle_case = load_case("clusters_one_triangle");
+    vertex_case   = load_case("clusters_one_vertex");
+    if (triangle_case < 0 || vertex_case < 0) begin
+      return;
+    end
+
+    // Topology-heavy batches behind the topology port, vertex-heavy ones behind the vertex port
+    for (int n = 0; n < 4; n++) begin
+      fill_queue(n, triangle_case, 1'b1);
+      fill_queue(n, vertex_case, 1'b0);
+    end
+    clusters_ready(0);
+    write_configuration(RESET_TRIANGLE_BOUND, RESET_VERTEX_BOUND, RESET_CONTROL);
+  endtask
+
   // Reset during each cycle of a configuration transfer
   task automatic reset_in_transfer(input bit core, input bit register, input int configured, input int plain);
     int          first;
@@ -2468,7 +2574,7 @@ module batch_splitter_tb;
     end
   endtask
 
-  // Resets in mid-traffic at random points; after a core reset the stream restarts at a draw
+  // Reset in mid-traffic at random points and restart the stream at a draw after a core reset
   task automatic resets_in_traffic(input bit core, input bit register, input int id, input int count,
                                    input string phase);
     int cut;
@@ -2624,6 +2730,7 @@ module batch_splitter_tb;
       "reconfig":   test_reconfig();
       "clusters":   test_clusters();
       "credits":    test_credits();
+      "queues":     test_queues();
       "reset_core": test_reset(1'b1, 1'b0);
       "reset_reg":  test_reset(1'b0, 1'b1);
       "reset_both": test_reset(1'b1, 1'b1);

@@ -23,6 +23,7 @@ module cluster_model #(
   input  int          credit_delay_min,
   input  int          credit_delay_max,
   input  logic        credit_hold,
+  input  logic        credit_every_cycle,
   input  logic        early_credits,
   input  logic        reset_with_core,
   input  int unsigned seed,
@@ -173,6 +174,11 @@ module cluster_model #(
       topology_in_batch = 1'b0;
     end
 
+    // Owe nothing while the credit pin is held high
+    if (credit_every_cycle) begin
+      credit_due.delete();
+    end
+
     // Return at most one credit a cycle, none close to a core reset
     quiet_cycles = rst_n ? quiet_cycles + 1 : 0;
     due = -1;
@@ -182,7 +188,9 @@ module cluster_model #(
         break;
       end
     end
-    if (due >= 0 && !credit_hold && quiet_cycles > 10) begin
+    if (credit_every_cycle && quiet_cycles > 10) begin
+      credit <= 1'b1;
+    end else if (due >= 0 && !credit_hold && quiet_cycles > 10) begin
       credit_due.delete(due);
       credit <= 1'b1;
     end else begin

@@ -49,7 +49,7 @@ module index_source (
     pending = beats.size();
   endtask
 
-  // Drop every queued beat; called only while the core reset is asserted
+  // Drop every queued beat, only while the core reset is asserted
   task automatic flush();
     beats.delete();
     numbers.delete();

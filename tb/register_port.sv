@@ -67,7 +67,7 @@ module register_port (
   // Run one four-phase access, presenting it again if a reset abandons it.
   // Drive and sample at the falling edge, half a cycle away from the edges that the block samples.
   task automatic access_body(input logic write, input logic [5:0] address, input logic [31:0] wdata,
-                        output logic [31:0] rdata);
+                             output logic [31:0] rdata);
     logic   done;
     longint raise_edge;
     longint late_edges;
@@ -80,7 +80,7 @@ module register_port (
         @(negedge clk);
       end
 
-      // Raise the request; the synchronizer may hold the port in reset for two more edges
+      // Raise the request, allowing two more edges while the synchronizer still holds the port in reset
       reset_seen = 1'b0;
       raise_edge = edges;
       late_edges = (since_release < 2) ? 2 - since_release : 0;
@@ -119,7 +119,7 @@ module register_port (
     end
   endtask
 
-  // Serve access from one process; Verilator would otherwise inline its timed body at every call
+  // Run the access from one process, because Verilator copies a timed body into every call site
   logic access_write;
   logic [5:0] access_address;
   logic [31:0] access_wdata;
