@@ -328,7 +328,18 @@ module cluster_queue
           entry_valid[popped][entry] = entry < base + int'(inflight[port]) + int'(issue_direct[port]);
         end
       end
-      buffer_load[port]       = pop[port] ? entry_load[1] : entry_load[0];
+      // Open an entry's gate if either outcome loads it, and let the outcome that does not load it
+      // keep the stored word. The gates' enables then come from registers only, since the tree
+      // clocks a gate ahead of its flops and a port's ready arrives too late for the early edge.
+      for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+        buffer_load[port][entry] = entry_load[0][entry] || entry_load[1][entry];
+        for (int popped = 0; popped < 2; popped++) begin
+          if (!entry_load[popped][entry]) begin
+            entry_data[popped][entry] = buffer_data[port][entry];
+            entry_last[popped][entry] = buffer_last[port][entry];
+          end
+        end
+      end
       buffer_data_next[port]  = pop[port] ? entry_data[1] : entry_data[0];
       buffer_last_next[port]  = pop[port] ? entry_last[1] : entry_last[0];
       buffer_valid_next[port] = pop[port] ? entry_valid[1] : entry_valid[0];
