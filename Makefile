@@ -28,16 +28,8 @@ SYNTH_INPUTS := $(RTL) $(COMMON) flow/synth.mk
 FLOORPLAN_INPUTS := $(COMMON) flow/floorplan.mk flow/setup.tcl flow/floorplan.tcl flow/macros.tcl \
   flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(COMMON) flow/place.mk flow/post_global_place.tcl flow/post_detail_place.tcl
-STITCH_INPUTS := $(COMMON) $(SDC) flow/scan_stitch.tcl
-CTS_INPUTS := $(COMMON) $(SDC) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
+CTS_INPUTS := $(COMMON) $(SDC) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan_stitch.tcl
 ROUTE_INPUTS := $(COMMON) flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl
-
-# Stitch the scan chains before the tree once their script is in
-ifneq ($(wildcard flow/scan_stitch.tcl),)
-TREE_START := $(BUILD)/stitched.odb
-else
-TREE_START := $(BUILD)/placed.odb
-endif
 
 .PHONY: all synth floorplan global-place place cts global-route route final signoff signoff-checks picture pictures \
   ci ci-flow ci-signoff check-constraints check-floorplan clean
@@ -85,20 +77,10 @@ $(BUILD)/placed.odb: $(BUILD)/global_placed.odb $(PLACE_INPUTS)
 	$(STAGE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(STAGES)/3_place.odb $@
 
-# Stitch the scan chains by placement
-# The stage reads the unstitched copy and writes the flow's placed database, which the tree step
-# reads, so that it can run again on its own input.
-$(BUILD)/stitched.odb: $(BUILD)/placed.odb $(STITCH_INPUTS)
-	@echo "flow: scan chains"
-	$(STAGE) run RUN_SCRIPT=$(CURDIR)/flow/scan_stitch.tcl RUN_LOG_NAME_STEM=3_6_scan_stitch \
-	  INPUT_ODB=$(CURDIR)/$< SDC_FILE=$(CURDIR)/$(SDC) OUTPUT_ODB=$(STAGES)/3_place.odb \
-	  CHAIN_FILE=$(CURDIR)/$(BUILD)/scan_chains.tsv
-	cp $(STAGES)/3_place.odb $@
-
-# Clock tree, then repair against the propagated clocks
-$(BUILD)/cts.odb: $(TREE_START) $(CTS_INPUTS)
-	@echo "flow: clock tree"
-	$(STAGE) do-4_1_cts do-4_cts
+# Clock tree, scan chains stitched leaf by leaf, then repair against the propagated clocks
+$(BUILD)/cts.odb: $(BUILD)/placed.odb $(CTS_INPUTS)
+	@echo "flow: clock tree and scan chains"
+	$(STAGE) do-4_1_cts do-4_cts CHAIN_FILE=$(CURDIR)/$(BUILD)/scan_chains.tsv
 	cp $(STAGES)/4_cts.odb $@
 
 # Global route and repair on its parasitics
@@ -206,16 +188,16 @@ ci:
 	test $$flow -eq 0 && test $$status -eq 0
 	$(MAKE) ci-signoff
 
-# Shift a pattern through every scan chain of the stitched design
+# Shift a pattern through every scan chain of the final netlist
 .PHONY: scan-check xcheck
-scan-check: $(BUILD)/stitched.odb
+scan-check: $(BUILD)/final.odb
 	@echo "flow: scan shift simulation"
-	scripts/scan_shift_check $< $(BUILD)/scan_chains.tsv --work $(BUILD)/scan_check
+	scripts/scan_shift_check $(BUILD)/final.v $(BUILD)/scan_chains.tsv --work $(BUILD)/scan_check
 
-# Check that the control outputs are known after reset, from an unknown start
-xcheck: $(BUILD)/synth.v
+# Check that the control outputs are known after reset, from an unknown start, in the final netlist
+xcheck: $(BUILD)/final.odb
 	@echo "flow: four-state reset simulation"
-	scripts/xprop_check $< --work $(BUILD)/xprop_check
+	scripts/xprop_check $(BUILD)/final.v --work $(BUILD)/xprop_check
 
 # Own checks of the final layout
 # A miss fails the target unless signoff/pending lists the check's key.
@@ -225,6 +207,8 @@ FINAL_CHECK = $(CHECK) CHECK_ODB=$(CURDIR)/$(BUILD)/final.odb CHECK_SPEF=$(CURDI
 
 signoff-checks: $(BUILD)/final.odb
 	mkdir -p $(REPORTS)
+	$(OWN_CHECK) scan_shift $(MAKE) --no-print-directory scan-check
+	$(OWN_CHECK) reset_xprop $(MAKE) --no-print-directory xcheck
 	$(OWN_CHECK) floorplan $(CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
 	  CHECK_ODB=$(CURDIR)/$(BUILD)/final.odb SYNTH_ODB=$(CURDIR)/$(BUILD)/synth.odb
 	rm -f $(REPORTS)/clock_slew.rpt

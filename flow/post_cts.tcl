@@ -120,6 +120,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNCTIONAL_SDC)
 estimate_parasitics -placement
 
+# Stitch the scan chains leaf by leaf, now that the leaves are known
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
 # Return the clock nets whose worst pin slew is over a target, each with its driver and loads
 proc clock_nets_over {target} {
   set found {}

@@ -1,14 +1,9 @@
-# Scan chain stitching
-
-# Load the placed design, its constraints and the wire parasitics
-source $::env(FLOW_DIR)/setup.tcl
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(PLATFORM_TCL)
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(INPUT_ODB)
-read_sdc $::env(SDC_FILE)
-source $::env(FLOW_DIR)/parasitics.tcl
-set_dont_use $::env(DONT_USE_CELLS)
+# Scan chain stitching, by clock leaf
+#
+# Sourced by the post-tree script once the tree is built and the SRAM clocks are hung back on it, so
+# that flops are chained leaf by leaf: two neighbours on one leaf net see almost the same clock, and
+# a shift path between them needs no hold buffer. Stitched by placement before the tree, the chains
+# crossed gated and ungated branches at almost every step, and hold repair added 10,775 buffers.
 
 set block [ord::get_db_block]
 set core_chains 8
@@ -25,7 +20,7 @@ for {set chain 0} {$chain <= $reg_chain} {incr chain} {
 # An inverter on the way would put the flop on the other edge, which the chains do not allow.
 proc clock_root {inst} {
   set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 16} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [$bterm getName]
@@ -49,7 +44,7 @@ proc clock_root {inst} {
       error "the clock of [plain_name $inst] passes $master [plain_name $driver]"
     }
   }
-  error "the clock of [plain_name $inst] is more than 16 cells deep"
+  error "the clock of [plain_name $inst] is more than 64 cells deep"
 }
 
 # Return an instance's centre in microns
@@ -58,21 +53,18 @@ proc centre {inst} {
   return [list [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Order flops as a serpentine through horizontal bands, starting and ending at the west
-# The band height that keeps the wire shortest is about sqrt(3 A / n) for n flops over an area A. An
-# even number of bands brings the chain back to the west, where the scan pins are nearer.
-proc serpentine {flops} {
-  set placed {}
-  foreach flop $flops {
-    lappend placed [list $flop {*}[centre $flop]]
-  }
+# Order items given as {item x y} as a serpentine through horizontal bands, from the west
+# The band height that keeps the wire shortest is about sqrt(3 A / n) for n items over an area A. An
+# even number of bands brings the chain back to the west, where the scan pins are nearer. Each item is
+# returned with the direction of its band, 1 for eastward and -1 for westward.
+proc serpentine {placed} {
   set xs [lmap item $placed { lindex $item 1 }]
   set ys [lmap item $placed { lindex $item 2 }]
   set left [tcl::mathfunc::min {*}$xs]
   set bottom [tcl::mathfunc::min {*}$ys]
   set height [expr {max([tcl::mathfunc::max {*}$ys] - $bottom, 0.27)}]
   set width [expr {max([tcl::mathfunc::max {*}$xs] - $left, 0.27)}]
-  set target [expr {sqrt(3.0 * $width * $height / [llength $flops])}]
+  set target [expr {sqrt(3.0 * $width * $height / [llength $placed])}]
   set bands [expr {max(2, 2 * round($height / $target / 2.0))}]
   set band_height [expr {$height / $bands}]
   for {set band 0} {$band < $bands} {incr band} {
@@ -86,10 +78,77 @@ proc serpentine {flops} {
   for {set band 0} {$band < $bands} {incr band} {
     set direction [expr {$band % 2 ? "-decreasing" : "-increasing"}]
     foreach item [lsort -real $direction -index 1 $members($band)] {
-      lappend order [lindex $item 0]
+      lappend order [list [lindex $item 0] [expr {$band % 2 ? -1 : 1}]]
     }
   }
   return $order
+}
+
+# Order flops leaf by leaf
+# The leaves, each placed at the centre of its flops, are cut into slabs of about equal count from
+# south to north, and each slab is walked as a serpentine. Within a leaf the flops follow the
+# direction of its band, each next the nearest to the one before.
+proc leaf_order {flops slabs} {
+  set leaves {}
+  foreach flop $flops {
+    set net [[$flop findITerm CLK] getNet]
+    if {![info exists members($net)]} {
+      set members($net) {}
+      lappend leaves $net
+    }
+    lappend members($net) [list $flop {*}[centre $flop]]
+  }
+  set placed {}
+  foreach net $leaves {
+    set xs [lmap item $members($net) { lindex $item 1 }]
+    set ys [lmap item $members($net) { lindex $item 2 }]
+    lappend placed [list $net [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] [llength $xs]]
+  }
+  set placed [lsort -real -index 2 $placed]
+  set target [expr {double([llength $flops]) / $slabs}]
+  set order {}
+  set slab {}
+  set count 0
+  set done 0
+  foreach item $placed {
+    lappend slab $item
+    incr count [lindex $item 3]
+    if {$count >= ($done + 1) * $target || $item eq [lindex $placed end]} {
+      foreach visit [serpentine $slab] {
+        lassign $visit net direction
+        set left [lsort -real [expr {$direction > 0 ? "-increasing" : "-decreasing"}] -index 1 $members($net)]
+        if {[info exists last]} {
+          lassign $last last_x last_y
+        } else {
+          lassign [lrange [lindex $left 0] 1 2] last_x last_y
+        }
+
+        # Walk the leaf's flops nearest first
+        while {[llength $left]} {
+          set best 0
+          set best_distance 1e9
+          set index 0
+          foreach member $left {
+            set distance [expr {abs([lindex $member 1] - $last_x) + abs([lindex $member 2] - $last_y)}]
+            if {$distance < $best_distance} {
+              set best $index
+              set best_distance $distance
+            }
+            incr index
+          }
+          set member [lindex $left $best]
+          set left [lreplace $left $best $best]
+          lappend order [lindex $member 0]
+          lassign [lrange $member 1 2] last_x last_y
+        }
+        set last [list $last_x $last_y]
+      }
+      set slab {}
+      incr done
+    }
+  }
+  return [list [llength $leaves] $order]
 }
 
 # Sort the scan flops by root clock
@@ -112,16 +171,18 @@ foreach inst [$block getInsts] {
 puts "stitch: [llength $core_flops] core_clk flops, [llength $reg_flops] reg_clk flops,\
   [llength $synchronizer_first] synchronizer first stages"
 
-# Cut the core flops into slabs of equal count from south to north
-set by_height [lsort -real -index 1 [lmap flop $core_flops { list $flop [lindex [centre $flop] 1] }]]
+# Cut the leaf order into chains of equal count
+# A chain's end and the next chain's start lie in the same slab, both at its west end, so a leaf cut
+# at a chain boundary stays in one place.
+lassign [leaf_order $core_flops $core_chains] core_leaves core_order
 set first 0
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set count [expr {[llength $by_height] / $core_chains + ($chain < [llength $by_height] % $core_chains)}]
-  set slab [lmap item [lrange $by_height $first [expr {$first + $count - 1}]] { lindex $item 0 }]
-  set chains($chain) [serpentine $slab]
+  set count [expr {[llength $core_order] / $core_chains + ($chain < [llength $core_order] % $core_chains)}]
+  set chains($chain) [lrange $core_order $first [expr {$first + $count - 1}]]
   incr first $count
 }
-set chains($reg_chain) [serpentine $reg_flops]
+lassign [leaf_order $reg_flops 1] reg_leaves chains($reg_chain)
+puts "stitch: $core_leaves core_clk leaves, $reg_leaves reg_clk leaves"
 
 # Keep synchronizer first stages off the last position
 # A first stage that drove scan_out would feed a port besides its second stage, which the crossing
@@ -234,11 +295,23 @@ for {set chain 0} {$chain <= $reg_chain} {incr chain} {
 close $chain_file
 puts [format "stitch: %.0f um of chain in all, by flop centres" $total_length]
 
+# Count the links between flops on different leaves
+set crossings 0
+for {set chain 0} {$chain <= $reg_chain} {incr chain} {
+  set previous ""
+  foreach flop $chains($chain) {
+    set net [[$flop findITerm CLK] getNet]
+    if {$previous ne "" && $net ne $previous} {
+      incr crossings
+    }
+    set previous $net
+  }
+}
+puts "stitch: $crossings links join flops on different clock leaves"
+
 # Repair the slew and load that the chain wiring adds, then legalize the new buffers
 estimate_parasitics -placement
 repair_design_helper
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
 
@@ -250,7 +323,5 @@ foreach net [$block getNets] {
     $net rename "[$net getName]_net"
   }
 }
-
-# Connect the new cells to the supplies and save
 global_connect
-write_db $::env(OUTPUT_ODB)
+estimate_parasitics -placement
