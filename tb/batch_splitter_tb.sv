@@ -48,6 +48,38 @@ module batch_splitter_tb;
   logic core_rst_n;
   logic reg_rst_n;
 
+  // First reset of each domain.
+  // The handshakes are judged from its fall and every other port rule once it has ended, because a
+  // netlist starts from random flops and only the falling edge clears the asynchronously reset ones.
+  bit core_reset_fallen;
+  bit core_reset_sampled;
+  bit core_armed;
+  bit register_reset_fallen;
+  bit register_reset_sampled;
+  bit register_armed;
+
+  initial begin
+    core_reset_fallen      = 1'b0;
+    core_reset_sampled     = 1'b0;
+    core_armed             = 1'b0;
+    register_reset_fallen  = 1'b0;
+    register_reset_sampled = 1'b0;
+    register_armed         = 1'b0;
+  end
+
+  always @(negedge core_rst_n) begin
+    core_reset_fallen = 1'b1;
+  end
+
+  always @(posedge reg_clk) begin
+    if (reg_rst_n && register_reset_sampled) begin
+      register_armed = 1'b1;
+    end
+    if (!reg_rst_n && register_reset_fallen) begin
+      register_reset_sampled = 1'b1;
+    end
+  end
+
   initial begin
     core_period = 1.176;
     void'($value$plusargs("period_ns=%f", core_period));
@@ -282,6 +314,9 @@ module batch_splitter_tb;
 
   task automatic finish_run();
     finishing = 1'b1;
+    if (!core_armed || !register_armed) begin
+      fail("no port rule was judged, because the first reset pulse of a domain never ended");
+    end
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1261,17 +1296,24 @@ module batch_splitter_tb;
     previous_core_reset_n = 1'b0;
   end
 
-  // Judge the handshake outputs from the third edge on, once the first reset has acted
   always @(posedge core_clk) begin
+    // Arm the port rules at the first edge after the first core reset
+    if (core_rst_n && core_reset_sampled) begin
+      core_armed = 1'b1;
+    end
+    if (!core_rst_n && core_reset_fallen) begin
+      core_reset_sampled = 1'b1;
+    end
+
     if (!core_rst_n) begin
-      if (index_ready && cycle >= 2) begin
+      if (index_ready && core_reset_fallen) begin
         fail("index_ready high while core_rst_n is asserted");
       end
       if (previous_core_reset_n) begin
         checker_reset();
         core_resets++;
       end
-    end else begin
+    end else if (core_armed) begin
       // Beats taken at the index port
       if (index_valid && index_ready) begin
         if (source_beat < 0 || source_beat >= beats_loaded) begin
@@ -1328,10 +1370,14 @@ module batch_splitter_tb;
     shadow_reset();
   end
 
+  // Count the resets that follow the power-up one
   always @(negedge reg_rst_n) begin
+    register_reset_fallen = 1'b1;
     shadow_reset();
     status_known = 5'b00000;
-    register_resets++;
+    if (register_armed) begin
+      register_resets++;
+    end
   end
 
   // Waits on either clock
@@ -2099,14 +2145,17 @@ module batch_splitter_tb;
   // Start of every run
   task automatic start_run();
     logic [31:0] value;
-    core_rst_n = 1'b0;
-    reg_rst_n  = 1'b0;
     core_release_time = 0.0;
     reg_release_time  = 0.0;
     u_source.configure(seed * 32'h2545_F491 + 1, 0);
     for (int n = 0; n < 4; n++) begin
       cluster_seed[n] = seed * 32'h0019_660D + n + 1;
     end
+
+    // Assert both resets before the first clock edge, so that the asynchronous resets see a falling edge
+    #(clear_of_edges(0.2) - $realtime);
+    core_rst_n = 1'b0;
+    reg_rst_n  = 1'b0;
 
     // Release the resets at random phases
     #(clear_of_edges(20.0 + 10.0 * random_fraction()) - $realtime);
@@ -2706,8 +2755,8 @@ module batch_splitter_tb;
 
   // Sequencer
   initial begin
-    core_rst_n = 1'b0;
-    reg_rst_n  = 1'b0;
+    core_rst_n = 1'b1;
+    reg_rst_n  = 1'b1;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end

@@ -45,6 +45,11 @@ module cluster_model #(
   logic        topology_in_batch;
   int          quiet_cycles;
 
+  // First core reset, judged from its fall, with the port rules armed once it has ended
+  logic        reset_fallen;
+  logic        reset_sampled;
+  logic        armed;
+
   // Port state at the previous edge
   logic        previous_reset_n;
   logic        previous_vertex_valid;
@@ -71,6 +76,9 @@ module cluster_model #(
     credited                = 0;
     topology_in_batch       = 1'b0;
     quiet_cycles            = 0;
+    reset_fallen            = 1'b0;
+    reset_sampled           = 1'b0;
+    armed                   = 1'b0;
     previous_reset_n        = 1'b0;
     previous_vertex_valid   = 1'b0;
     previous_vertex_ready   = 1'b0;
@@ -100,6 +108,10 @@ module cluster_model #(
     return longint'(credit_delay_min + int'(next_random() % span));
   endfunction
 
+  always @(negedge rst_n) begin
+    reset_fallen = 1'b1;
+  end
+
   always @(posedge clk) begin
     logic vertex_taken;
     logic topology_taken;
@@ -122,20 +134,28 @@ module cluster_model #(
     vertex_taken   = vertex_valid && vertex_ready;
     topology_taken = topology_valid && topology_ready;
 
-    // No valid while the core is in reset, judged once the first reset has acted
-    if (!rst_n && now >= 2 && (vertex_valid || topology_valid)) begin
+    // Arm the port rules at the first edge after the first reset
+    if (rst_n && reset_sampled) begin
+      armed = 1'b1;
+    end
+    if (!rst_n && reset_fallen) begin
+      reset_sampled = 1'b1;
+    end
+
+    // No valid while the core is in reset
+    if (!rst_n && reset_fallen && (vertex_valid || topology_valid)) begin
       fail("valid high while core_rst_n is asserted");
     end
 
     // Valid and data held until ready
-    if (rst_n && previous_reset_n && previous_vertex_valid && !previous_vertex_ready) begin
+    if (armed && rst_n && previous_reset_n && previous_vertex_valid && !previous_vertex_ready) begin
       if (!vertex_valid) begin
         fail("vertex valid fell before the word was taken");
       end else if (vertex_data != previous_vertex_data || vertex_last != previous_vertex_last) begin
         fail("vertex word changed before it was taken");
       end
     end
-    if (rst_n && previous_reset_n && previous_topology_valid && !previous_topology_ready) begin
+    if (armed && rst_n && previous_reset_n && previous_topology_valid && !previous_topology_ready) begin
       if (!topology_valid) begin
         fail("topology valid fell before the word was taken");
       end else if (topology_data != previous_topology_data || topology_last != previous_topology_last) begin

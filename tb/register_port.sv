@@ -19,6 +19,11 @@ module register_port (
   logic   previous_req;
   logic   reset_seen;
 
+  // First register reset, judged from its fall, with the port rules armed once it has ended
+  logic   reset_fallen;
+  logic   reset_sampled;
+  logic   armed;
+
   initial begin
     reg_req       = 1'b0;
     reg_write     = 1'b0;
@@ -31,6 +36,9 @@ module register_port (
     previous_ack  = 1'b0;
     previous_req  = 1'b0;
     reset_seen    = 1'b0;
+    reset_fallen  = 1'b0;
+    reset_sampled = 1'b0;
+    armed         = 1'b0;
   end
 
   function automatic void fail(input string message);
@@ -39,15 +47,24 @@ module register_port (
   endfunction
 
   always @(negedge rst_n) begin
-    reset_seen = 1'b1;
+    reset_seen   = 1'b1;
+    reset_fallen = 1'b1;
   end
 
-  // Check the acknowledge at every edge from the third, once the first reset has acted
   always @(posedge clk) begin
-    if (edges >= 2) begin
-      if (!rst_n && reg_ack) begin
-        fail("reg_ack high while reg_rst_n is asserted");
-      end
+    // Arm the port rules at the first edge after the first reset
+    if (rst_n && reset_sampled) begin
+      armed = 1'b1;
+    end
+    if (!rst_n && reset_fallen) begin
+      reset_sampled = 1'b1;
+    end
+
+    // Check the acknowledge at every edge
+    if (!rst_n && reset_fallen && reg_ack) begin
+      fail("reg_ack high while reg_rst_n is asserted");
+    end
+    if (armed) begin
       if (!reg_ack && reg_rdata != 32'h0) begin
         fail($sformatf("reg_rdata is 0x%08h without reg_ack", reg_rdata));
       end
