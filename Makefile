@@ -32,7 +32,7 @@ CTS_INPUTS := $(COMMON) $(SDC) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl fl
 ROUTE_INPUTS := $(COMMON) flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl
 
 .PHONY: all synth floorplan global-place place cts global-route route final signoff signoff-checks picture pictures \
-  ci ci-flow ci-signoff check-constraints check-floorplan clean
+  ci ci-flow ci-signoff coverage check-constraints check-floorplan clean
 
 all: place
 
@@ -178,14 +178,22 @@ ci-signoff: $(BUILD)/global_placed.odb
 	@echo "flow: early sign-off run"
 	signoff run signoff/batch_splitter.toml --early $<
 
+# RTL line and branch coverage of the bench, at least 90% of each
+coverage:
+	scripts/coverage_check --work build/coverage
+
+# Coverage runs in CI from RTL freeze on.
 ci:
 	mkdir -p build
-	@echo "ci: sign-off lock, design, bench and mutants, beside the flow"
+	@echo "ci: sign-off lock, design, bench and mutants, and RTL coverage, beside the flow"
 	signoff run signoff/batch_splitter.toml --only lock,design,bench,mutants > build/ci_sources.log 2>&1 & sources=$$!; \
+	scripts/coverage_check --work build/coverage > build/ci_coverage.log 2>&1 & coverage=$$!; \
 	$(MAKE) ci-flow; flow=$$?; \
 	wait $$sources; status=$$?; \
+	wait $$coverage; covered=$$?; \
 	echo "ci: sign-off of the sources"; cat build/ci_sources.log; \
-	test $$flow -eq 0 && test $$status -eq 0
+	echo "ci: RTL coverage"; cat build/ci_coverage.log; \
+	test $$flow -eq 0 && test $$status -eq 0 && test $$covered -eq 0
 	$(MAKE) ci-signoff
 
 # Shift a pattern through every scan chain of the final netlist

@@ -89,20 +89,25 @@ plusargs (``test=NAME``) and a run record by its file under runs/.
      - Each SRAM clock pin has its own strong leaf buffer; gates are ICGx4 with
        a buffer tree under them; the dont-use list is opened for the ICG and
        SDFH cells used.
-     - clock slew script on the post-tree and routed databases (not built yet)
+     - ``make signoff-checks``, check ``clock_slew`` (every clock pin, both
+       modes, every corner, routed layout), and the sign-off timing check;
+       figures in runs/main_4.rst
    * - R9
      - 7,700 scan flops and the compare XORs leave 0.047 um2 a cell for the
        rest, so the planned core would start at 54%.
      - minor
      - The outline is sized from the first synthesis for 48%.
-     - floorplan check in CI (``scripts/check_floorplan``)
+     - floorplan check in CI (``scripts/check_floorplan``) on the placed
+       design, and again in ``make signoff-checks`` (check ``floorplan``) on
+       the routed layout; figures in runs/main_4.rst
    * - R10
      - The close loop had the OR of each lane's 32 hit bits inside S2, beyond
        the 912 ps that a stage has at SS with aging.
      - minor
      - S1 registers hit flags and hit local indices; S2 starts from them.
      - derated SS timing through the vertex count register at placement
-       (runs/)
+       (runs/place_2.rst), and ``make signoff-checks``, check
+       ``derated_timing``, on the routed layout (runs/main_4.rst)
    * - C1
      - Ten disjoint triangles in four beats make 15 vertex words (at the
        built depth of 24, eight in three beats make 12); with a six-word write

@@ -308,5 +308,29 @@ with ``register_file`` in the south-west. Pins use M4 on the west and east
 edges and M5 on the south edge.
 
 The outline is sized for 48% starting utilization (standard cells and SRAMs
-over the core area) from the first synthesis, at about 1.2:1, and is fixed at
-RTL freeze.
+over the core area), at about 1.2:1, and is fixed at RTL freeze.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 00df6f3. Its synthesis in main run 4
+(runs/main_4.rst) gave 61,455 cells with the SRAMs and 14,194 um2, and 48%
+starting utilization then gave the outline below, which ``flow/floorplan.mk``
+now sets as fixed values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Size
+     - Area
+   * - Die
+     - 192.414 x 160.949 um
+     - 30,969 um2
+   * - Core
+     - 188.352 x 156.600 um (from 2.052, 2.160 um)
+     - 29,496 um2
+
+From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, named in its commit, and CI runs the coverage check
+(``make coverage``, at least 90% of lines and of branches).

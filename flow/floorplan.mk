@@ -1,9 +1,10 @@
 # Floorplan settings
 
-# Size the core for 48% of cells and SRAMs at 1.2:1, width to height
-export CORE_UTILIZATION = 48
-export CORE_ASPECT_RATIO = 0.833
-export CORE_MARGIN = 2
+# Fix the outline at RTL freeze
+# The frozen RTL at 48% utilization, 1.2:1 width to height and a 2 um margin gave this die and core
+# (61,455 cells and SRAMs, 14,194 um2). Written out, the outline no longer follows the netlist.
+export DIE_AREA = 0 0 192.414 160.949
+export CORE_AREA = 2.052 2.160 190.404 158.760
 
 # Place pins, macros and the monitor keep-out
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl

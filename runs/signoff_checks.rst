@@ -32,6 +32,14 @@ check and reads that list.
      - ``scripts/report_derated_timing.tcl``
      - writes the derated setup report at SS, with the factor that the
        derates give each of the 20 worst paths; fails only if it cannot run
+   * - ``scan_shift``
+     - ``scripts/scan_shift_check``
+     - shifts a pattern through all nine chains of the final netlist in
+       Icarus and compares each chain with the list that stitching wrote
+   * - ``reset_xprop``
+     - ``scripts/xprop_check``
+     - a four-state simulation of the final netlist from an unknown start, in
+       which no control output may be unknown after the resets
 
 Each script was run once on a bad input before it was used, in a scratch work
 area:
@@ -54,6 +62,17 @@ area:
    * - ``derated_timing``
      - a SPEF path that does not exist
      - failed: cannot read the file
+   * - ``scan_shift``
+     - the clock tree database of main run 4 with a chain list in which two
+       neighbours of chain 3 (positions 500 and 501) are swapped
+     - failed: ``chain 3: the netlist holds 1231 flops and the list 1231, 2
+       positions differ, first at [500, 501]``; with the true list the same
+       database passed (9 chains, 9,946 flops, 433 s)
+   * - ``reset_xprop``
+     - main run 4's synthesized netlist with the driver of ``index_ready``
+       moved to another net
+     - failed: ``index_ready did not rise`` and ``index_ready is unknown in
+       111 of 111 samples``
    * - ``floorplan``
      - not run here; the check came with the placement flow, where its
        failure on a bad pin placement was logged (``bad_pin.log``)

@@ -59,7 +59,8 @@ set ratio [expr {$core_width / $core_height}]
 puts [format "  core %.3f x %.3f um, cells and SRAMs from synthesis %.1f um2" $core_width $core_height $start_area]
 judge [expr {abs($utilization - 48.0) <= 2.0}] [format "starting utilization %.1f%%, target 48%% within 2 points" $utilization]
 judge [expr {abs($ratio - 1.2) <= 0.05}] [format "outline %.3f:1 width to height, target 1.2:1" $ratio]
-judge [expr {$::env(CORE_UTILIZATION) == 48}] "flow setting CORE_UTILIZATION is $::env(CORE_UTILIZATION), target 48"
+set fixed [expr {[info exists ::env(CORE_AREA)] ? $::env(CORE_AREA) : "not set"}]
+judge [expr {[llength $fixed] == 4}] "outline fixed since RTL freeze, CORE_AREA $fixed"
 
 # Monitor keep-out at the north-east corner of the core
 puts "check: monitor keep-out"
