@@ -201,6 +201,25 @@ SRAMs.
      -
      -
      -
+   * - main-4
+     - ``make signoff`` to GDS and a whole sign-off run (RTL 00df6f3, flow
+       84df8f3)
+     - -47.3
+     - -1,922.6
+     - -25.8 / -56.7
+     - 0 at global route (29.8% usage)
+     - 4 (router), sign-off DRC passed
+     - 11,920 um2 at global route, 59.5%
+     - ``main_4.rst``
+   * - main-5
+     - global route, ring buffer RTL after the freeze, 4 threads
+     - -22.7 (8 port paths)
+     - -122.8
+     - +6.9 / 0
+     - 0 (27.96% usage)
+     - not routed
+     - 11,261 um2, 57.2%
+     - ``main_4.rst``
 
 place-1 was repeated with the same results (``place_1.rst``). Between place-0
 and place-1 only the functional SDC changed: its false paths

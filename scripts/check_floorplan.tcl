@@ -201,6 +201,7 @@ while {[llength $waiting]} {
     }
   }
 }
+set stitched [expr {[llength [[[$block findBTerm "scan_in\[0\]"] getNet] getITerms]] > 0}]
 set counts [dict create]
 set plain {}
 set enable_off {}
@@ -217,7 +218,8 @@ foreach cell [all_registers -cells] {
     if {![dict exists $scan_nets [[$inst findITerm SE] getNet]]} {
       lappend enable_off $name
     }
-    if {![tied_low [[$inst findITerm SI] getNet]]} {
+    set scan_input [[$inst findITerm SI] getNet]
+    if {$stitched ? ($scan_input eq "NULL" || [tied_low $scan_input]) : ![tied_low $scan_input]} {
       lappend input_off $name
     }
   } elseif {!([string match DFFASRHQN* $master] && [regexp {^u_\w*reset\w*\.(first|second)_stage} $name])} {
@@ -229,7 +231,12 @@ dict for {kind count} $counts {
 }
 judge [expr {[llength $plain] == 0}] "every flop but the reset synchronizers is a scan flop [lrange $plain 0 3]"
 judge [expr {[llength $enable_off] == 0}] "every SE comes from scan_en through buffers only [lrange $enable_off 0 3]"
-judge [expr {[llength $input_off] == 0}] "every SI is tied low by its own tie cell, chains not stitched yet [lrange $input_off 0 3]"
+# Stitched chains are traced by the scan shift check
+if {$stitched} {
+  judge [expr {[llength $input_off] == 0}] "every SI is on a chain [lrange $input_off 0 3]"
+} else {
+  judge [expr {[llength $input_off] == 0}] "every SI is tied low by its own tie cell, chains not stitched yet [lrange $input_off 0 3]"
+}
 judge [expr {[lsearch $::env(DONT_USE_CELLS) DFFHQx4*] >= 0}] "flow setting DONT_USE_CELLS bars DFFHQx4, which has no scan twin"
 
 # Routing layers

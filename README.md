@@ -10,69 +10,86 @@ enables. The block is built on ASAP7 at 850 MHz for an automotive mission
 profile, so it closes with end-of-life aging and tightened slew on top of the
 kit.
 
-![Placed block](runs/place_2.png)
+![Routed block, main run 4](runs/main_4_layout.png)
 
 ## Targets and results
 
-Figures come from commit 2dddb5d, whose RTL, bench and flow this README
-describes; the CI run and `make place` were made on a clean clone of it. The bench figures are from `signoff run --only
-lock,design,bench,mutants`; the layout figures from `make place`, timed at SS
-with the aging derate on ideal clocks and placement parasitics.
+The RTL is frozen at commit 00df6f3 (doc/plan.rst, RTL freeze). The layout
+figures come from main run 4, which took that RTL with the flow of commit
+84df8f3 through `make signoff` to GDS and a whole sign-off run
+(runs/main_4.rst). The bench figures come from the sign-off tool's bench run
+on the RTL of the last commit. One RTL change has followed the freeze, for a
+reason that main run 4 reported (see Status); it has been through the bench,
+the mutant and coverage checks, placement and the clock tree, but not yet to
+GDS.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Cycles a triangle-bound batch (four clusters) | at most 24 | 24.00 | bench `test=workload` |
 | Cycles a vertex-bound batch (four clusters) | at most 16 | 12.00 (batches of 24 vertices) | bench `test=workload` |
 | First word after the closing beat | at most 10 cycles | 7 | bench `test=latency` |
-| One cluster, vertex- and triangle-bound | 24 and 33 cycles (interface specification, Rates) | 24 and 33 (steady state; bench of commit after 2dddb5d, which changed only tb/) | bench `test=clusters` |
-| Bench runs | all pass | 11 of 11 | `signoff --only bench` |
-| Mutants | 26 of 30 and 14 of 20 caught | passed, 5 survivors (see Status) | `signoff --only mutants` |
-| Standard cells | about 47,000 | 58,322 synthesized at `TABLE_DEPTH` 24 (68,000 at 32) | runs/synth_cells.rst |
-| Starting utilization | 48% at about 1.2:1 | 48.1%, core 186.2 x 155.0 um | `make ci-flow`, runs/place_1.rst |
-| Setup at SS after placement | WNS within 5% of 1176 ps | WNS 0, worst slack +26.6 ps; hold at FF -19.7 ps before the tree repairs it | runs/place_2.rst |
-| SLVT share | at most 25% | 16.7% of cells at the first synthesis (depth 32); not measured on a final layout | runs/synth_cells.rst |
-| Hold, clock slew (45 ps), clock layers (95% on M6/M7), IR drop (2%), DRC, LVS | met at sign-off | not yet measured on a routed layout | open |
+| One cluster, triangle- and vertex-bound | 33 and 24 cycles (interface specification, Rates) | 33 and 24 | bench `test=clusters` |
+| Bench runs | all pass | 12 of 12, and 24 of 24 gate-level items | sign-off run of main run 4 |
+| Mutants, coverage | 85% and 70% caught; 90% of lines and branches | passed (3 survivors, see Status); 99.8% lines, 99.0% branches | sign-off run, `make coverage` |
+| Standard cells | about 47,000 | 61,455 at the freeze; 56,305 with the ring buffer after it | runs/main_4.rst |
+| Starting utilization and outline | 48% at about 1.2:1 | 48.1%, die 192.414 x 160.949 um, core 188.352 x 156.600 um (29,496 um2) | main run 4 |
+| Setup at SS, aging derate | WNS 0 | -47.3 ps, 301 endpoints from cluster ready | main run 4 |
+| Hold at FF | 0 | -25.8 ps, 4 endpoints | main run 4 |
+| Clock slew | 45 ps | 422.1 ps worst, 65 pins over | main run 4 |
+| Clock trunk on M6 and M7 | 95% | 36.4% | main run 4 |
+| SLVT share | at most 25% | met (own check passed) | main run 4 |
+| Static IR drop | 2% a rail | VSS 2.53%, VDD met | main run 4 |
+| DRC, LVS, equivalence, RTL match, crossings | clean | passed; the router's own count left 4 M4 spacing violations, which sign-off's routing check reports | main run 4 |
 
+This block is one level, so the sign-off tool's flat timing across a
+hierarchy has nothing to judge, and no partition views are written.
 
 ## Status
 
 Closed:
-- The specification (doc/interface.rst), plan (doc/plan.rst) and review table (doc/design_review.rst).
-- The reference model and the generated bench cases, the full-size RTL at a `TABLE_DEPTH` of 24 (chosen from the trial synthesis, runs/trial_synthesis.rst), and the self-checking bench, whose eleven runs pass with the mutant check in CI.
-- The flow through placement on the designed floorplan, with setup met at SS after placement, scan flops swapped in, and the CI checks of constraints, supplies, floorplan and scan targets (each seen to fail once, runs/check_failures.rst).
-- Scan stitching of nine chains and the scan shift and reset simulations exist as scripts (`make scan-check`, `make xcheck`). `make xcheck` passed on commit 2dddb5d's netlist; the scan shift check was run on scratch copies only.
-- `make ci` (the test command) passed on a clean clone of commit 2dddb5d with an empty HOME in about 14 minutes.
+- The specification, the plan with the RTL freeze and its outline, and the review table, in which R8 to R10 now name their checks on the routed layout.
+- The full-size RTL, frozen at commit 00df6f3, and the bench of twelve runs, which also passes on the synthesized and final netlists from random starts.
+- The flow to GDS: scan swap, nine chains stitched leaf by leaf after the tree, clock tree with the SRAM clock pins on their own buffers, repair at both corners, global and detailed route, fill, extraction and GDS, each stage saved as a database.
+- A whole sign-off run in both modes at every corner (main run 4, runs/signoff_main_4.txt), with each miss in `signoff/pending`, and the own checks from `make signoff`.
+- `make ci` with the coverage check passed on a clean clone of the ring-buffer commit with an empty HOME in 845 s.
 
-Open:
-- Clock tree, routing, GDS and a whole sign-off run (`make final`, `make signoff`) are written but have not run to the end; the first tree missed the 45 ps clock slew limit on many pins (runs/cts_1.rst). Until that run, the block is not signed off, and no routed figure exists.
-- Five mutants survive the bench: an inverted clock at one table entry's gate (invisible in a simulation without delays), the slot-freeing count and the pointer wrap of the topology drain with a full queue, a stuck start term in the close logic's pass membership, and an inverted configuration request toggle. Each needs a better test (a full queue on one cluster, and a check on the number of configuration transfers).
-- The cell count is above the planned 47,000 even at the smallest accepted table depth.
-- The locked limits give a planned size of 94,000 cells, twice the statement of work's 47,000; signoff/pending lists it under an own key.
-- This block is one level, so flat timing across a hierarchy has nothing to judge.
-- Gate-level simulation from random starts has not been run; a scratch run of the bench from random starts failed at its first nanoseconds, because the bench judges the handshake outputs before the first clock edge has cleared the reset synchronizers.
-
+Open (each in `signoff/pending` with its figure):
+- Setup from the cluster ready ports (-47.3 ps) and the port skew of the queue output flops. The ring buffer, committed after the freeze for this reason, met these paths after global route in run main-5 but has not been routed; the next run takes it to GDS.
+- Hold: 4 functional endpoints (-25.8 ps) and 10 scan_in endpoints in shift mode (-75.8 ps).
+- Shift mode lacks the false path from `reg_rst_n` and `scan_mode` to the register outputs (7 outputs, -2.1 ns).
+- Clock slew (422 ps worst on a few stretched leaves) and clock trunk layers (36.4% on M6 and M7 against 95%).
+- VSS static drop 2.53% against 2%.
+- 4 M4 spacing violations left by the router.
+- The structure check's constant register outputs are now allowed with a reason, and the run record (`runs/signoff.csv`) is not written yet; both wait for the next whole run.
+- Three mutants survive, none visible at the ports: an inverted clock at one table gate (a timing fault), a term that the pass start can never make false, and an inverted configuration request toggle that still delivers the configuration within the specification's bounds at the stated clocks.
+- The cell count is above the planned 47,000. The locked limits give 94,000, twice the statement of work's figure, and `signoff/pending` lists that under an own key.
+- The kit's SRAM model ORs each write into the old word. The sign-off tool and the coverage check correct it, but `scripts/xprop_check` and `scripts/scan_shift_check` use it as shipped, which neither simulation relies on.
 
 ## Using the repository
 
-You need the tools of this machine: Verilator, Yosys (with `read_slang`),
-OpenROAD, OpenSTA, KLayout, Python 3, the ORFS flow in `$FLOW_HOME` with its
-ASAP7 platform, and the project's sign-off command `signoff`, which judges
-every result. Nothing else is fetched.
+You need the tools of this machine: Verilator, Icarus Verilog, Yosys (with
+`read_slang`), OpenROAD, OpenSTA, KLayout, Python 3, the ORFS flow in
+`$FLOW_HOME` with its ASAP7 platform, and the project's sign-off command
+`signoff`, which judges every result. Nothing else is fetched.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off tool's lock, design, bench and mutant checks, the flow through global placement with its constraint and floorplan checks, and an early sign-off run on the placed design |
+| `make ci` | the test command: the sign-off tool's lock, design, bench and mutant checks, the RTL coverage check, the flow through global placement with its constraint and floorplan checks, and an early sign-off run on the placed design |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement, with the timing reports |
-| `make picture` | the layout picture of the placed design |
+| `make final` | the clock tree with the scan chains, routing, fill, extraction and GDS, with the timing reports |
+| `make signoff` | everything to GDS, the own checks of the final layout (`make signoff-checks`), then the whole sign-off run |
+| `make coverage` | line and branch coverage of the RTL by the bench, at least 90% of each |
+| `make picture`, `make pictures` | the placed layout, and the final layout with its clock tree |
 | `python3 model/generate_cases.py` | rewrites the bench's case files from the reference model |
 
-Build results go to `build/`, which may be a link to a scratch disk.
+Build results go to `build/`, which may be a link to a scratch disk. Detailed
+routing of the block takes about 30 GB of memory, so run one router at a time.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | `interface.rst` (ports, formats, registers, resets, rates), `plan.rst` (units, pipeline, clocks, budgets, floorplan), `design_review.rst` |
+| `doc/` | `interface.rst` (ports, formats, registers, resets, rates), `plan.rst` (units, pipeline, clocks, budgets, floorplan, RTL freeze), `design_review.rst` |
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the self-checking testbench |
 | `model/` | the Python reference model and the case generator |
@@ -80,5 +97,5 @@ Build results go to `build/`, which may be a link to a scratch disk.
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | the flow library and its settings, stage by stage |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration and the specification's locked limits |
+| `signoff/` | the sign-off configuration, the specification's locked limits and the pending list |
 | `runs/` | the table of runs, run records, layout pictures and report excerpts |
