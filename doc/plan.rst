@@ -158,6 +158,12 @@ reads in the other cycles, and the drain may read word k of a committed batch
 as soon as it is written. A slot is freed when both ports have sent its last
 word.
 
+Each port sends from a three-entry ring of flops. The SRAM's read word and the
+direct word (vertex word 0, or the header) are written at the tail, and the
+port shows the entry at the head. The cluster's ready moves only the head and
+the count, because it arrives late (640 ps of the cycle go to the cluster)
+and must not reach the data flops or their clock gates.
+
 .. list-table::
    :header-rows: 1
 

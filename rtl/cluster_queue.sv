@@ -94,13 +94,16 @@ module cluster_queue
   logic [PORTS-1:0]                       inflight_last;
 
   // Output buffers, entry 0 drives the port
-  logic [PORTS-1:0][BUFFER_DEPTH-1:0]         buffer_valid;
-  logic [PORTS-1:0][BUFFER_DEPTH-1:0]         buffer_valid_next;
+  logic [PORTS-1:0][1:0]                      buffer_count;
+  logic [PORTS-1:0][1:0]                      buffer_head;
   logic [PORTS-1:0][BUFFER_DEPTH-1:0]         buffer_last;
   logic [PORTS-1:0][BUFFER_DEPTH-1:0][63:0]   buffer_data;
   logic [PORTS-1:0][BUFFER_DEPTH-1:0]         buffer_load;
   logic [PORTS-1:0][BUFFER_DEPTH-1:0]         buffer_last_next;
   logic [PORTS-1:0][BUFFER_DEPTH-1:0][63:0]   buffer_data_next;
+  logic [PORTS-1:0]                           buffer_valid;
+  logic [PORTS-1:0][63:0]                     head_data;
+  logic [PORTS-1:0]                           head_last;
   logic [PORTS-1:0]                           port_ready;
   logic [PORTS-1:0]                           pop;
   pointer_t [PORTS-1:0]                       sent_pointer;
@@ -185,7 +188,7 @@ module cluster_queue
       end
       fill_distance[port] = slot_distance(fill_next[port], read_pointer[port]);
       committed[port]     = read_pointer[port] != commit_pointer;
-      level[port]         = occupancy(buffer_valid[port]) + int'(inflight[port]);
+      level[port]         = int'(buffer_count[port]) + int'(inflight[port]);
     end
 
     // Take vertex word 0 from its register while no newer batch has replaced it
@@ -257,10 +260,8 @@ module cluster_queue
   end
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port
-    logic [1:0][BUFFER_DEPTH-1:0]       entry_load;
-    logic [1:0][BUFFER_DEPTH-1:0][63:0] entry_data;
-    logic [1:0][BUFFER_DEPTH-1:0]       entry_last;
-    logic [1:0][BUFFER_DEPTH-1:0]       entry_valid;
+    logic [1:0] tail;
+    logic [1:0] direct_entry;
 
     // Place word 0 of a new batch in the next reserved slot
     assign write_slot[port] = write_word[port] == '0 ? fill_next[port][SLOT_INDEX_WIDTH-1:0] : fill_slot[port];
@@ -298,51 +299,27 @@ module cluster_queue
       .read_data    (read_data[port])
     );
 
-    // Work out both outcomes first, so that ready only drives the final select
+    // Fill the output buffer as a ring behind its head
+    // Ready moves only the head and the count, so a late ready reaches a few flops and no clock
+    // gate. The tail does not depend on a pop in the same cycle.
     always_comb begin
-      int occupied;
-      occupied  = occupancy(buffer_valid[port]);
-      pop[port] = buffer_valid[port][0] && port_ready[port];
+      tail         = wrap_entry(int'(buffer_head[port]) + int'(buffer_count[port]));
+      direct_entry = inflight[port] ? wrap_entry(int'(tail) + 1) : tail;
+      buffer_valid[port] = buffer_count[port] != '0;
+      pop[port]          = buffer_valid[port] && port_ready[port];
       for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
-        for (int popped = 0; popped < 2; popped++) begin
-          int base;
-          int above;
-          base  = occupied - popped;
-          above = (entry + 1 < BUFFER_DEPTH) ? entry + 1 : entry;
-          entry_load[popped][entry] = 1'b0;
-          entry_data[popped][entry] = read_data[port];
-          entry_last[popped][entry] = inflight_last[port];
-          if (entry < base) begin
-            if (popped == 1) begin
-              entry_load[popped][entry] = 1'b1;
-              entry_data[popped][entry] = buffer_data[port][above];
-              entry_last[popped][entry] = buffer_last[port][above];
-            end
-          end else if (inflight[port] && entry == base) begin
-            entry_load[popped][entry] = 1'b1;
-          end else if (issue_direct[port] && entry == base + int'(inflight[port])) begin
-            entry_load[popped][entry] = 1'b1;
-            entry_data[popped][entry] = direct_data[port];
-            entry_last[popped][entry] = direct_last[port];
-          end
-          entry_valid[popped][entry] = entry < base + int'(inflight[port]) + int'(issue_direct[port]);
+        if (inflight[port] && tail == 2'(entry)) begin
+          buffer_load[port][entry]      = 1'b1;
+          buffer_data_next[port][entry] = read_data[port];
+          buffer_last_next[port][entry] = inflight_last[port];
+        end else begin
+          buffer_load[port][entry]      = issue_direct[port] && direct_entry == 2'(entry);
+          buffer_data_next[port][entry] = direct_data[port];
+          buffer_last_next[port][entry] = direct_last[port];
         end
       end
-      // Open an entry's gate if either outcome loads it, and let the outcome that does not load it
-      // keep the stored word. The gates' enables then come from registers only, since the tree
-      // clocks a gate ahead of its flops and a port's ready arrives too late for the early edge.
-      for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
-        buffer_load[port][entry] = entry_load[0][entry] || entry_load[1][entry];
-        for (int popped = 0; popped < 2; popped++) begin
-          if (!entry_load[popped][entry]) begin
-            entry_data[popped][entry] = buffer_data[port][entry];
-            entry_last[popped][entry] = buffer_last[port][entry];
-          end
-        end
-      end
-      buffer_data_next[port]  = pop[port] ? entry_data[1] : entry_data[0];
-      buffer_last_next[port]  = pop[port] ? entry_last[1] : entry_last[0];
-      buffer_valid_next[port] = pop[port] ? entry_valid[1] : entry_valid[0];
+      head_data[port] = buffer_data[port][buffer_head[port]];
+      head_last[port] = buffer_last[port][buffer_head[port]];
     end
 
     // Gate each buffer entry
@@ -367,14 +344,19 @@ module cluster_queue
       assign buffer_last[port][position] = stored_last;
     end
 
-    // Count the batches sent whole
+    // Move the head, and count the batches sent whole
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        buffer_valid[port] <= '0;
+        buffer_head[port]  <= '0;
+        buffer_count[port] <= '0;
         sent_pointer[port] <= '0;
       end else begin
-        buffer_valid[port] <= buffer_valid_next[port];
-        if (pop[port] && buffer_last[port][0]) begin
+        buffer_count[port] <= 2'(int'(buffer_count[port]) + int'(inflight[port]) + int'(issue_direct[port])
+                                 - int'(pop[port]));
+        if (pop[port]) begin
+          buffer_head[port] <= wrap_entry(int'(buffer_head[port]) + 1);
+        end
+        if (pop[port] && head_last[port]) begin
           sent_pointer[port] <= next_pointer(sent_pointer[port]);
         end
       end
@@ -383,12 +365,12 @@ module cluster_queue
   end
 
   // Qualify last with valid, because the buffer's data flops have no reset and start unknown
-  assign vertex_valid   = buffer_valid[VERTEX][0];
-  assign vertex_data    = buffer_data[VERTEX][0];
-  assign vertex_last    = buffer_last[VERTEX][0] && buffer_valid[VERTEX][0];
-  assign topology_valid = buffer_valid[TOPOLOGY][0];
-  assign topology_data  = buffer_data[TOPOLOGY][0];
-  assign topology_last  = buffer_last[TOPOLOGY][0] && buffer_valid[TOPOLOGY][0];
+  assign vertex_valid   = buffer_valid[VERTEX];
+  assign vertex_data    = head_data[VERTEX];
+  assign vertex_last    = head_last[VERTEX] && buffer_valid[VERTEX];
+  assign topology_valid = buffer_valid[TOPOLOGY];
+  assign topology_data  = head_data[TOPOLOGY];
+  assign topology_last  = head_last[TOPOLOGY] && buffer_valid[TOPOLOGY];
 
   function automatic pointer_t next_pointer(pointer_t pointer);
     if (pointer[SLOT_INDEX_WIDTH-1:0] == SLOT_INDEX_WIDTH'(QUEUE_SLOTS - 1)) begin
@@ -408,13 +390,8 @@ module cluster_queue
     return later_index - earlier_index;
   endfunction
 
-  function automatic int occupancy(logic [BUFFER_DEPTH-1:0] valid);
-    int count;
-    count = 0;
-    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
-      count = count + int'(valid[entry]);
-    end
-    return count;
+  function automatic logic [1:0] wrap_entry(int entry);
+    return 2'(entry >= BUFFER_DEPTH ? entry - BUFFER_DEPTH : entry);
   endfunction
 
   function automatic logic [7:0] slot_address(
