@@ -32,9 +32,10 @@ COMMON := flow/config.mk flow/parasitics.tcl
 SYNTH_INPUTS := $(RTL) $(COMMON) flow/synth.mk
 FLOORPLAN_INPUTS := $(COMMON) flow/floorplan.mk flow/setup.tcl flow/floorplan.tcl flow/macros.tcl \
   flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_INPUTS := $(COMMON) flow/place.mk flow/post_global_place.tcl flow/post_detail_place.tcl
+PLACE_INPUTS := $(COMMON) flow/place.mk flow/post_global_place.tcl flow/post_detail_place.tcl flow/pre_resize.tcl \
+  flow/post_resize.tcl
 CTS_INPUTS := $(COMMON) $(SDC) flow/cts.mk flow/pre_cts.tcl flow/clone_gates.tcl flow/post_cts.tcl flow/scan_stitch.tcl \
-  flow/cts_repair.tcl
+  flow/cts_repair.tcl flow/modes.tcl flow/shift_hold.tcl $(SHIFT_SDC)
 ROUTE_INPUTS := $(COMMON) flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl
 
 # Stamp each stage by the content of its inputs

@@ -19,3 +19,4 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FUNCTIONAL_SDC = $(PROJECT_DIR)/constraints/batch_splitter_func.sdc
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/batch_splitter_shift.sdc

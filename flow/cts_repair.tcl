@@ -178,7 +178,11 @@ estimate_parasitics -placement
 puts "Clock slew repair: [llength $over] nets over $target ps, [llength $upsize] drivers upsized,\
   [llength $rebuffer] nets split or buffered"
 
-# Report the tree before repair
+# Read the functional constraints again on the repaired tree
+# The port budgets count from the mean clock arrival as the SDC measures it when read. Read before
+# the slew repair, the index ports' reference pin sat 33 ps off the mean of the final tree.
+source $::env(FLOW_DIR)/modes.tcl
+use_constraints $::env(FUNCTIONAL_SDC)
 report_clock_skew -digits 1
 
 # Repair setup and hold at both corners, then legalize
@@ -187,6 +191,14 @@ report_clock_skew -digits 1
 set ::env(SETUP_SLACK_MARGIN) 10
 set ::env(HOLD_SLACK_MARGIN) 5
 repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair hold in scan shift, then legalize the new cells
+source $::env(FLOW_DIR)/shift_hold.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
