@@ -35,8 +35,8 @@ FLOORPLAN_INPUTS := $(COMMON) flow/floorplan.mk flow/setup.tcl flow/floorplan.tc
 PLACE_INPUTS := $(COMMON) flow/place.mk flow/post_global_place.tcl flow/post_detail_place.tcl flow/pre_resize.tcl \
   flow/post_resize.tcl
 CTS_INPUTS := $(COMMON) $(SDC) flow/cts.mk flow/pre_cts.tcl flow/clone_gates.tcl flow/post_cts.tcl flow/scan_stitch.tcl \
-  flow/cts_repair.tcl flow/modes.tcl flow/shift_hold.tcl $(SHIFT_SDC)
-ROUTE_INPUTS := $(COMMON) flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl
+  flow/cts_repair.tcl flow/clock_slew.tcl flow/modes.tcl flow/shift_hold.tcl $(SHIFT_SDC)
+ROUTE_INPUTS := $(COMMON) flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/clock_slew.tcl
 
 # Stamp each stage by the content of its inputs
 # The checkout is laid anew each session while build/ stays, so stages follow content, not dates. A stamp

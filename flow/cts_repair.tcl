@@ -10,6 +10,23 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Buffer each clock port at its pin
+# The ports are driven as by a BUFx2, which took 72 ps of slew at SS to reach the root buffer 73 um
+# away in main run 6. The buffers go in before the first parasitics estimate, since the estimate
+# stops (EST-0104) on a port net edited after it.
+foreach clock_port {core_clk reg_clk} {
+  set bterm [$block findBTerm $clock_port]
+  set box [$bterm getBBox]
+  set x [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [[$bterm getNet] getName] -location [list $x $y] \
+    -buffer_name ${clock_port}_input -net_name ${clock_port}_root
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  set root [[$buffer findITerm Y] getNet]
+  $root setSigType CLOCK
+  puts "Clock port $clock_port: [$buffer getName] drives [$root getName]"
+}
+
 # Estimate clock wires on M5, as the tree session did
 set_wire_rc -clock -layer M5
 
@@ -26,157 +43,9 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# Return the centre of an instance pin in microns
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-# Return the clock nets whose worst pin slew is over a target, each with its driver and loads
-proc clock_nets_over {target} {
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver ""
-    set loads {}
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        lappend loads $iterm
-      }
-      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    if {$worst > $target} {
-      lappend found [list $net $driver $loads $worst]
-    }
-  }
-  return $found
-}
-
-# Split a clock net's loads in two along its longer side, each half behind a buffer of its own
-proc split_clock_net {net loads master name} {
-  set points {}
-  foreach iterm $loads {
-    lappend points [list $iterm {*}[pin_centre $iterm]]
-  }
-  set xs [lmap point $points { lindex $point 1 }]
-  set ys [lmap point $points { lindex $point 2 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set points [lsort -real -index $axis $points]
-  set middle [expr {[llength $points] / 2}]
-  set half 0
-  foreach group [list [lrange $points 0 [expr {$middle - 1}]] [lrange $points $middle end]] {
-    set pins [lmap point $group { sta::find_pin "[[[lindex $point 0] getInst] getName]/[[[lindex $point 0] getMTerm] getName]" }]
-    set x [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / [llength $group]}]
-    insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] -buffer_name ${name}_$half \
-      -net_name ${name}_$half
-    [[lindex $group 0 0] getNet] setSigType CLOCK
-    incr half
-  }
-}
-
-# Return the output pin of an instance
-proc output_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  error "[$inst getName] has no output"
-}
-
-# Put a buffer on a clock net halfway between its driver and its loads' centre, driving all the loads
-proc repeat_clock_net {net driver loads master name} {
-  set xs {}
-  set ys {}
-  foreach iterm $loads {
-    lassign [pin_centre $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  lassign [pin_centre [output_of $driver]] driver_x driver_y
-  set x [expr {($x + $driver_x) / 2}]
-  set y [expr {($y + $driver_y) / 2}]
-  set pins [lmap iterm $loads { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
-  insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] -buffer_name $name -net_name $name
-  [[lindex $loads 0] getNet] setSigType CLOCK
-}
-
-# Return the half perimeter of the box around some pins, in microns
-proc pin_spread {iterms} {
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [pin_centre $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] -
-                [tcl::mathfunc::min {*}$ys]}]
-}
-
 # Bring the clock pins within the slew target
-# The tree builder sizes its buffers against the library's limit of 320 ps, far above the 45 ps
-# that the clock pins must meet at SS. A net whose driver is itself slow gets a larger driver, up
-# to a BUFx16f, since larger ones load the net above them too much. A net whose slew builds up
-# along the wire, or whose driver is a clock gate, is split in two, each half behind a buffer at
-# its centre, and one whose loads sit together gets a buffer on the way to them. The target leaves
-# 5 ps for the routed wires.
-# Nets that a port drives are left alone, since any change to them here stopped the parasitics
-# estimate (EST-0104). One pass is made, because the slews read back in the same session after the
-# insertions came out far too high (up to 90 ps on nets that a fresh session timed at 10 ps), and
-# further passes only stacked buffers on the tree.
-set target 40.0
-set ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set split_master BUFx12f_ASAP7_75t_L
-set over [clock_nets_over $target]
-
-# Sort the nets into those to upsize and those to split or buffer
-set upsize {}
-set rebuffer {}
-foreach entry $over {
-  lassign $entry net driver loads worst
-  if {$driver eq ""} {
-    continue
-  }
-  set step [lsearch -exact $ladder [[$driver getMaster] getName]]
-  set output [output_of $driver]
-  set driver_slew [get_property [sta::find_pin "[$driver getName]/[[$output getMTerm] getName]"] slew_max]
-  if {$step >= 0 && $step < [llength $ladder] - 1 && ($driver_slew > 0.7 * $target || [llength $loads] < 2)} {
-    lappend upsize [list $driver [lindex $ladder [expr {$step + 1}]]]
-  } else {
-    lappend rebuffer $entry
-  }
-}
-
-# Swap the masters first and estimate again
-# The buffer insertion refuses to start while nets edited in the database wait for parasitics.
-foreach pair $upsize {
-  [lindex $pair 0] swapMaster [$db findMaster [lindex $pair 1]]
-}
-estimate_parasitics -placement
-set splits 0
-foreach entry $rebuffer {
-  lassign $entry net driver loads worst
-  if {[llength $loads] > 1 && [pin_spread $loads] > 10.0} {
-    split_clock_net $net $loads $split_master clock_split_$splits
-  } else {
-    repeat_clock_net $net $driver $loads $split_master clock_split_$splits
-  }
-  incr splits
-}
-estimate_parasitics -placement
-puts "Clock slew repair: [llength $over] nets over $target ps, [llength $upsize] drivers upsized,\
-  [llength $rebuffer] nets split or buffered"
+source $::env(FLOW_DIR)/clock_slew.tcl
+repair_clock_slew 40.0 clock_split
 
 # Read the functional constraints again on the repaired tree
 # The port budgets count from the mean clock arrival as the SDC measures it when read. Read before
