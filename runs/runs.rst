@@ -250,6 +250,17 @@ SRAMs.
      - 0 (router)
      - 11,252 um2 at global route, 57.2%
      - ``main_6.rst``
+   * - grt-trunk-0 to 2
+     - global route stage on main-6's tree, 4 threads: as main-6, with a
+       default-width rule on the clock trunk, and with M6 and M7 at
+       adjustment 0 (whole stage)
+     - 0.0 (worst slack +10.0, grt-trunk-2)
+     - 0.0
+     - +7.2 / 0 (grt-trunk-2)
+     - 0 (27.98% usage, grt-trunk-2)
+     - not routed
+     -
+     - ``grt_trunk.rst``
 
 place-1 was repeated with the same results (``place_1.rst``). Between place-0
 and place-1 only the functional SDC changed: its false paths

@@ -14,8 +14,12 @@ LAYERS = importlib.util.module_from_spec(SPEC)
 SPEC.loader.exec_module(LAYERS)
 
 
-def read_guides(path, wanted):
-    """Return each wanted net's guide length by layer, taking the long side of each box."""
+def read_guides(path, wanted, wire_only=False):
+    """Return each wanted net's guide length by layer, taking the long side of each box.
+
+    With wire_only, square boxes are left out. They are one routing cell each, the via stacks
+    at pins and at layer changes, and would otherwise count on every layer a stack passes.
+    """
     guides = {}
     name = None
     with open(path) as source:
@@ -28,6 +32,8 @@ def read_guides(path, wanted):
             elif len(words) == 5 and name in wanted:
                 x1, y1, x2, y2 = (int(word) for word in words[:4])
                 length = guides.setdefault(name, {})
+                if wire_only and x2 - x1 == y2 - y1:
+                    continue
                 length[words[4]] = length.get(words[4], 0) + max(x2 - x1, y2 - y1)
     return guides
 
@@ -65,6 +71,21 @@ def walk_tree(masters, nets, port):
     return trunk, leaves
 
 
+def sum_layers(lengths):
+    total = {}
+    for length in lengths:
+        for layer, value in length.items():
+            total[layer] = total.get(layer, 0) + value
+    return total
+
+
+def summary_text(length, dbu):
+    total = sum(length.values())
+    high = sum(length.get(layer, 0) for layer in ("M6", "M7"))
+    layers = " ".join(f"{layer}:{value / dbu:.0f}" for layer, value in sorted(length.items()) if value)
+    return f"{total / dbu:.0f} um, {100.0 * high / total:.1f}% on M6 and M7 ({layers})"
+
+
 def layer_text(length, dbu):
     total = sum(length.values())
     text = " ".join(f"{layer}:{value / dbu:.1f}" for layer, value in sorted(length.items()) if value)
@@ -92,15 +113,31 @@ def main():
     if not trunk:
         sys.exit("report: FAILED, the tree has no trunk net")
 
-    # Rank the trunk nets by routed length
+    # Rank the trunk nets by routed length, or by guide length before detailed routing
+    guides = read_guides(arguments.guides, set(trunk)) if arguments.guides else {}
+    missing = [name for name in trunk if arguments.guides and name not in guides]
+    if missing:
+        sys.exit(f"report: FAILED, no guide for {len(missing)} trunk nets, {missing[0]} first")
+
     def routed(name):
         return sum(nets[name]["length"].values())
 
-    trunk.sort(key=routed, reverse=True)
     total = sum(routed(name) for name in trunk)
-    high = sum(nets[name]["length"].get(layer, 0) for name in trunk for layer in ("M6", "M7"))
+    if total == 0 and not guides:
+        sys.exit("report: FAILED, the trunk has no routed wire and no guides were given")
+    if total:
+        trunk.sort(key=routed, reverse=True)
+    else:
+        trunk.sort(key=lambda name: sum(guides[name].values()), reverse=True)
     print(f"report: {len(trunk)} trunk nets and {len(leaves)} leaf nets under {arguments.port}")
-    print(f"report: trunk wire {total / dbu:.0f} um, {100.0 * high / total:.1f}% on M6 and M7")
+    if total:
+        print("report: trunk wire " + summary_text(sum_layers(nets[name]["length"] for name in trunk), dbu))
+    else:
+        print("report: trunk wire not routed")
+    if guides:
+        print("report: trunk guides " + summary_text(sum_layers(guides[name] for name in trunk), dbu))
+        wire = read_guides(arguments.guides, set(trunk), wire_only=True)
+        print("report: trunk guides without via stacks " + summary_text(sum_layers(wire.values()), dbu))
     uses = {}
     for name in trunk:
         uses[nets[name]["use"]] = uses.get(nets[name]["use"], 0) + 1
@@ -108,14 +145,12 @@ def main():
 
     # List the longest, routed and, where given, as guided
     top = trunk[:arguments.count]
-    guides = read_guides(arguments.guides, set(top)) if arguments.guides else {}
     print(f"{'routed um':>9} {'M6/M7':>7}  layers (um), then guides")
     for name in top:
         print(f"{name}  use {nets[name]['use']}, {len(nets[name]['pins'])} pins")
-        print("  routed " + layer_text(nets[name]["length"], dbu))
-        if arguments.guides:
-            if name not in guides:
-                sys.exit(f"report: FAILED, no guide for {name}")
+        if total:
+            print("  routed " + layer_text(nets[name]["length"], dbu))
+        if guides:
             print("  guides " + layer_text(guides[name], dbu))
 
 
