@@ -50,7 +50,8 @@ GLOBAL_PLACE_STAMP := $(call stamp,global_place,$(FLOORPLAN_STAMP) $(PLACE_INPUT
 PLACE_STAMP := $(call stamp,place,$(GLOBAL_PLACE_STAMP) $(PLACE_INPUTS))
 CTS_STAMP := $(call stamp,cts,$(PLACE_STAMP) $(CTS_INPUTS))
 GLOBAL_ROUTE_STAMP := $(call stamp,global_route,$(CTS_STAMP) $(ROUTE_INPUTS))
-ROUTE_STAMP := $(call stamp,route,$(GLOBAL_ROUTE_STAMP) $(ROUTE_INPUTS))
+GLOBAL_ROUTE_REPAIR_STAMP := $(call stamp,global_route_repair,$(GLOBAL_ROUTE_STAMP) flow/global_route_repair.tcl)
+ROUTE_STAMP := $(call stamp,route,$(GLOBAL_ROUTE_REPAIR_STAMP) $(ROUTE_INPUTS))
 TIMING_STAMP := $(call stamp,timing_reports,$(SDC) flow/report_timing.tcl)
 
 # Database that the final stage takes
@@ -69,7 +70,7 @@ global-place: $(BUILD)/global_placed.odb
 place: $(BUILD)/placed.odb $(REPORTS)/place_setup.rpt $(REPORTS)/place_hold.rpt
 cts: $(BUILD)/cts.odb $(REPORTS)/cts_setup.rpt $(REPORTS)/cts_hold.rpt $(REPORTS)/clock_tree_slow.rpt \
   $(REPORTS)/clock_tree_fast.rpt
-global-route: $(BUILD)/global_routed.odb $(REPORTS)/global_route_setup.rpt $(REPORTS)/global_route_hold.rpt
+global-route: $(BUILD)/global_route_repaired.odb $(REPORTS)/global_route_setup.rpt $(REPORTS)/global_route_hold.rpt
 route: $(BUILD)/routed.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds $(REPORTS)/final_setup.rpt $(REPORTS)/final_hold.rpt
 
@@ -119,8 +120,16 @@ $(BUILD)/global_routed.odb: $(BUILD)/cts.odb $(GLOBAL_ROUTE_STAMP)
 	QT_QPA_PLATFORM=offscreen $(STAGE) do-5_1_grt
 	cp $(STAGES)/5_1_grt.odb $@
 
+# Repair slew once more on the global routes
+# The stage starts from the global route's own database each time, so that a rerun repairs once.
+$(BUILD)/global_route_repaired.odb: $(BUILD)/global_routed.odb $(GLOBAL_ROUTE_REPAIR_STAMP)
+	@echo "flow: slew repair on the global routes"
+	cp $(BUILD)/global_routed.odb $(STAGES)/5_1_grt.odb
+	QT_QPA_PLATFORM=offscreen $(STAGE) run RUN_SCRIPT=$(CURDIR)/flow/global_route_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
+	cp $(STAGES)/5_1_grt.odb $@
+
 # Detailed route and filler cells
-$(BUILD)/routed.odb: $(BUILD)/global_routed.odb $(ROUTE_STAMP)
+$(BUILD)/routed.odb: $(BUILD)/global_route_repaired.odb $(ROUTE_STAMP)
 	@echo "flow: detailed route"
 	$(ROUTE_STAGE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(STAGES)/5_route.odb $@
@@ -169,7 +178,7 @@ $(REPORTS)/clock_tree_%.rpt: $(BUILD)/cts.odb $(TIMING_STAMP) flow/report_clock_
 	$(CHECK) RUN_SCRIPT=$(CURDIR)/flow/report_clock_tree.tcl RUN_LOG_NAME_STEM=report_clock_tree_$* REPORT_CORNER=$* \
 	  CHECK_ODB=$(CURDIR)/$< CHECK_SDC=$(CURDIR)/$(SDC) REPORT_FILE=$(CURDIR)/$@
 
-$(REPORTS)/global_route_%.rpt: $(BUILD)/global_routed.odb $(TIMING_STAMP)
+$(REPORTS)/global_route_%.rpt: $(BUILD)/global_route_repaired.odb $(TIMING_STAMP)
 	@echo "flow: $* timing after global route"
 	mkdir -p $(REPORTS)
 	$(CHECK) RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_global_route_$* REPORT_STAGE=global_route \
@@ -364,7 +373,7 @@ signoff: final
 adopt-build:
 	@echo "flow: taking the build in $(BUILD) as up to date"
 	touch -c -d "@$$(date +%s.%N)" $(addprefix $(BUILD)/,synth.v synth.odb floorplan.odb global_placed.odb placed.odb \
-	  cts.odb global_routed.odb routed.odb final.def final.v final.spef final.odb final.gds) \
+	  cts.odb global_routed.odb global_route_repaired.odb routed.odb final.def final.v final.spef final.odb final.gds) \
 	  $(wildcard $(REPORTS)/*.rpt) $(MODEL_SDC) $(VIEW_FILES)
 
 clean:
