@@ -143,8 +143,9 @@ Faults found in closure
 -----------------------
 
 The rows below were found while the routed layout was closed, from the
-reports of main runs 4 to 6 (runs/main_4.rst, runs/main_5.rst,
-runs/main_6.rst). Each names the check or run that now covers it.
+reports of main runs 4 to 7 and the ECO runs (runs/main_4.rst to
+runs/main_7.rst, runs/eco_1.rst, runs/eco_2.rst). Each names the check or
+run that now covers it.
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +221,57 @@ runs/main_6.rst). Each names the check or run that now covers it.
      - Not fixed; the integration notes state it.
      - ``make views`` read-back, which compares the models with the netlist
        without derates
+   * - K9
+     - ``buffer_ports`` passes over an input that the SDC holds by case
+       analysis, and a constant net has no slew in the timer, so the
+       ``scan_mode`` net was never buffered or repaired: 111.2 ps at SS in
+       main run 6.
+     - minor
+     - ``flow/pre_resize.tcl`` lifts the case value around the repair after
+       placement and puts a buffer at the port.
+     - sign-off ``electrical`` (data slew at every corner and mode), main
+       run 7
+   * - K10
+     - ``repair_timing`` removes buffers that setup does not need and hangs
+       their loads on the driver above without looking at slew. At global
+       route in main run 7 it removed 14 buffers after the last
+       ``repair_design``, and 157 pins went over 70 ps (108.9 ps on 55 loads
+       of a BUFx6f).
+     - serious
+     - ``flow/global_route_repair.tcl`` repairs slew on the global routes
+       after the stage's timing repair, then repairs timing with buffer
+       removal off.
+     - sign-off ``electrical``; the stage's before and after slew reports;
+       main run 7
+   * - K11
+     - The clock ports are driven as by a BUFx2, and the root buffer of
+       ``core_clk`` sat 73 um from the pin: 72.7 ps at SS on the port net in
+       main run 6. The tree's slew repair skipped port nets.
+     - minor
+     - The post-tree step puts a BUFx16f at each clock port before the first
+       parasitics estimate.
+     - own check ``clock_slew`` and sign-off ``clocks``, main run 7
+   * - K12
+     - The flow repaired hold against the functional SDC only, so shift-mode
+       hold from ``scan_in[*]`` into the first flop of a chain missed by
+       75.8 ps (main run 4) and 48.5 ps (main run 6) at SS.
+     - serious
+     - ``flow/shift_hold.tcl`` repairs hold in shift after the functional
+       repair of the post-tree step, with ``scan_en`` free, and reads the
+       functional SDC back unchanged (runs/eco_1.rst, runs/main_7.rst).
+     - sign-off ``slack`` (hold in shift at every corner), main run 7
+   * - K13
+     - ``extract_parasitics`` rewrites the wires of every net of the
+       database it reads. The first post-route ECO extracted in the session
+       that then edited and routed, and its router reported 1.47 million
+       violations partway through the first pass (runs/eco_1.rst). The
+       rewrite was counted on every net; that it caused the violations is
+       likely but was not shown by a route.
+     - minor
+     - The ECO stage extracts in a session of its own and reads the SPEF
+       (runs/eco_2.rst). The stage is not in the flow.
+     - ECO run 2 (its route reached 8,435 violations after the first pass
+       and was not finished)
 
 Surviving mutants
 -----------------

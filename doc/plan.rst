@@ -290,10 +290,11 @@ Test, clock gating and power
        entries, header buffer entries, output buffers and the register file;
        test enable on ``scan_en``
    * - Clock tree
-     - root at the north pin over the centre of the loads, trunk above the
-       leaf level on M6 and M7, leaves
-       on M2 to M5; each SRAM clock pin (25 fF) a sink with its own strong leaf
-       buffer
+     - a BUFx16f at each clock pin, root at the north pin over the centre of
+       the loads, trunk above the leaf level on M6 and M7, leaves on M2 to
+       M5; each SRAM clock pin (25 fF) a sink with its own strong leaf
+       buffer; gates whose registers span over 40 um copied, one copy for
+       each group of them
    * - Slew
      - 45 ps on clock nets and 70 ps on data nets at every corner; at SS a
        BUFx4 meets 45 ps only to about 13 fF and an ICGx1 to about 3.6 fF, so
@@ -367,6 +368,14 @@ lane's table hits stays in S1.
 Port budgets count from the mean clock arrival at the registers. Every port
 is registered at the block edge. Paths between the clocks get set_max_delay
 1176 ps with -ignore_clock_latency and a hold false path.
+
+The flow repairs with margins that cover the gap between its estimates and
+the routed, extracted layout. Setup is repaired to 10 ps and hold to 5 ps
+from the tree on. Data slew is repaired to 56 ps, 80% of the 70 ps limit,
+because main run 6, repaired to the limit, ended with 477 pins between 70 and
+111 ps. Clock pins are repaired to 40 ps against 45, once on placement
+estimates after the tree and twice on the global routes, whose parasitics
+come closer to the routed wires.
 
 Floorplan
 ---------
