@@ -91,8 +91,8 @@ plusargs (``test=NAME``) and a run record by its file under runs/.
        SDFH cells used.
      - ``make signoff-checks``, check ``clock_slew`` (every clock pin, both
        modes, every corner, routed layout), and the sign-off timing check;
-       main run 6 (runs/main_6.rst) still has 17 clock pins over 45 ps at SS,
-       worst 72.7 ps, and one at TT (49.3 ps); open in signoff/pending
+       main run 7 (runs/main_7.rst) passes both, worst 36.4 ps at SS, 30.1
+       ps at TT and 27.7 ps at FF
    * - R9
      - 7,700 scan flops and the compare XORs leave 0.047 um2 a cell for the
        rest, so the planned core would start at 54%.
@@ -100,8 +100,9 @@ plusargs (``test=NAME``) and a run record by its file under runs/.
      - The outline is sized from the first synthesis for 48%.
      - floorplan check in CI (``scripts/check_floorplan``) on the placed
        design, and again in ``make signoff-checks`` (check ``floorplan``) on
-       the routed layout; main run 6 placed at 55.6% and passed the sign-off
-       size and goal checks on the fixed outline (runs/main_6.rst)
+       the routed layout; main run 7 reached 57.8% at global route and
+       passed the sign-off size and goal checks on the fixed outline
+       (runs/main_7.rst)
    * - R10
      - The close loop had the OR of each lane's 32 hit bits inside S2, beyond
        the 912 ps that a stage has at SS with aging.
@@ -109,8 +110,8 @@ plusargs (``test=NAME``) and a run record by its file under runs/.
      - S1 registers hit flags and hit local indices; S2 starts from them.
      - derated SS timing through the vertex count register at placement
        (runs/place_2.rst), and ``make signoff-checks``, check
-       ``derated_timing``, on the routed layout; main run 6 met setup at SS
-       by 22.9 ps with derates of 1.105 to 1.112 (runs/main_6.rst)
+       ``derated_timing``, on the routed layout; main run 7 met setup at SS
+       by 11.8 ps with the aging derate (runs/main_7.rst)
    * - C1
      - Ten disjoint triangles in four beats make 15 vertex words (at the
        built depth of 24, eight in three beats make 12); with a six-word write

@@ -27,9 +27,9 @@ Die                   RTL freeze         192.414 x 160.949 um (30,969 um2), lowe
 Core                  RTL freeze         188.352 x 156.600 um (29,496 um2), from (2.052, 2.160) to (190.404, 158.760) um
 Signal routing        flow settings      M2 to M7
 Supply grid           flow settings      rails on M1 and M2, straps on M5 to M9, supply pins on M9
-Starting utilization  main run 6         46.5% (standard cells and SRAMs after synthesis over the core)
-Cells                 main run 6         55,965 with the eight SRAMs after synthesis
-Power                 main run 6         55.4 mW at the typical corner with the workload's activity
+Starting utilization  main run 7         46.5% (standard cells and SRAMs after synthesis over the core)
+Cells                 main run 7         55,965 with the eight SRAMs after synthesis
+Power                 main run 7         55.8 mW at the typical corner with the workload's activity
 ====================  =================  ====================================================
 
 Pins
@@ -275,9 +275,9 @@ clock tree. Your pattern tool needs that file.
 =======  ========  ==========  ====================  ==========
 Chains   Clock     Flops       Output                Run
 =======  ========  ==========  ====================  ==========
-0 to 3   core_clk  1,232 each  same as input         main run 6
-4 to 7   core_clk  1,231 each  complement of input   main run 6
-8        reg_clk   102         same as input         main run 6
+0 to 3   core_clk  1,232 each  same as input         main run 7
+4 to 7   core_clk  1,231 each  complement of input   main run 7
+8        reg_clk   102         same as input         main run 7
 =======  ========  ==========  ====================  ==========
 
 Note that no mode times the capture cycle (``scan_mode`` at 1, ``scan_en`` at
@@ -339,17 +339,14 @@ Open items
 ----------
 
 ``signoff/pending`` lists every check that the last whole sign-off run (main
-run 6) missed, each under its key with its figure and cause. As the file
+run 7) missed, each under its key with its figure and cause. As the file
 stands:
 
 =====================================  ============================================================
 Key                                    Figure
 =====================================  ============================================================
-``batch_splitter:slack:hold/shift``    ``scan_in[1]`` misses hold by 48.5 ps at SS on 4 endpoints
-``batch_splitter:electrical:slew``     477 data pins over 70 ps at SS, worst 111.2 ps
-``batch_splitter:clocks:slew``         one clock pin at 49.3 ps at TT against 45 ps
-``clock_slew``                         17 clock pins over 45 ps at SS, worst 72.7 ps
-``clock_layers``                       81.2% of the ``core_clk`` trunk on M6 and M7, target 95%
+``batch_splitter:electrical:slew``     2 data pins over 70 ps at SS, worst 72.4 ps, none at TT or FF
+``clock_layers``                       81.8% of the ``core_clk`` trunk on M6 and M7, target 95%
 =====================================  ============================================================
 
 The block is not signed off while these rows stand.

@@ -261,6 +261,37 @@ SRAMs.
      - not routed
      -
      - ``grt_trunk.rst``
+   * - eco-1
+     - shift-mode hold repair on main-5's tree, post-route ECO on main run
+       4's routed database, 4 threads
+     - -27.3 (in session, before the route)
+     -
+     - +4.2 / 0 (in session)
+     -
+     - route stopped at 1.47 million
+     -
+     - ``eco_1.rst``
+   * - eco-2
+     - post-route slew ECO on main-6's routed database, extraction in a
+       session of its own, 4 threads and 6 for the route
+     - 0.0 (worst slack +12.6, in session)
+     - 0.0
+     - 0.0 / 0 (in session)
+     -
+     - route stopped at 6,633
+     -
+     - ``eco_2.rst``
+   * - main-7
+     - ``make signoff`` (commit 2ebc784): ``scan_mode`` buffer, slew margin
+       20%, shift-mode hold repair, clock port buffers, clock slew repair and
+       a slew stage on the global routes; 12 router threads
+     - 0.0 (worst slack +11.8)
+     - 0.0
+     - +5.5 / 0
+     - 0 (31.04% usage)
+     - 0 (router)
+     - 11,323.9 um2 at sign-off, 57.8% at global route
+     - ``main_7.rst``
 
 place-1 was repeated with the same results (``place_1.rst``). Between place-0
 and place-1 only the functional SDC changed: its false paths
