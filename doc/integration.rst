@@ -109,7 +109,7 @@ registers, so your clock tree must balance to that arrival.
 ==========  ===========================================================================
 Run         Mean ``core_clk`` arrival at the port registers
 ==========  ===========================================================================
-main run 6  396.2 ps at SS, 283.6 ps at TT, 225.3 ps at FF
+main run 7  354.7 ps at SS, 258.3 ps at TT, 208.9 ps at FF (read by ``make views``)
 ==========  ===========================================================================
 
 Resets
@@ -252,7 +252,7 @@ SoC.
 ==========  ===========================================================================
 Run         Static drop
 ==========  ===========================================================================
-main run 6  ``VSS`` 1.06% (7.4 mV) at the topology SRAM of cluster 3, ``VDD`` 0.49% (3.4 mV)
+main run 7  ``VSS`` 1.06% (7.4 mV), ``VDD`` 0.49% (3.4 mV)
 ==========  ===========================================================================
 
 Scan

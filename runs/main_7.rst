@@ -43,11 +43,12 @@ Stages
      - 84 slew violations, 37 buffers; then setup repair without buffer
        removal; flow session +10.3 / +5.1 ps
    * - Detailed route
-     - FIGURE
-     - FIGURE
+     - 1 h 53 min, 38.2 GB peak
+     - 23,482 violations after the first pass, 4,204 after the first
+       optimization, none after the sixth iteration
    * - Fill, extraction, reports and GDS
-     - FIGURE
-     - FIGURE
+     - 10 min
+     - setup +11.8 ps at SS, hold +5.5 ps at FF (``flow/report_timing.tcl``)
 
 Changes by class
 ----------------
@@ -137,9 +138,70 @@ about 14% of even a fully guided trunk below M6 in the climb from the pins.
 Results
 -------
 
-FIGURE
+``make signoff`` first ran in the run's own checkout (commit 2ebc784). The
+sign-off tool found no lock beside that checkout, so it did not compare the
+lock or record the run. It passed 24 checks, and failed slack and clocks
+only on pending rows under which nothing failed any more:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 2 pins over; worst place54291/A 0.07239 ns (at most 0.07), wire55658/A 0.07174 ns (at most 0.07)
+   FAIL  slack        42 of 43 items passed
+           fail pending/hold/shift/*: nothing fails under the pending row batch_splitter:slack:hold/shift/*: remove the row
+   FAIL  clocks       16 of 17 items passed
+           fail pending/slew/*: nothing fails under the pending row batch_splitter:clocks:slew/*: remove the row
+   SIGNOFF FAIL batch_splitter (not signed off): 24 passed; failed: slack, clocks; open: electrical
+
+Those rows were taken out (commit 3c4eb9f), and ``make signoff`` ran again on
+the same build from the project's checkout, with the lock beside it and
+``--record``. It ended in SIGNOFF OPEN, with 27 checks passed and the data
+slew of ``electrical`` open on its pending row (runs/signoff_main_7.txt).
+Among the own checks, scan shift, the four-state reset simulation, the
+floorplan, clock slew, the SLVT share (10.0%), derated timing and the views
+passed, and clock layers is open on its pending row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Main run 6
+     - Main run 7
+   * - Setup at SS, aging derate (sign-off)
+     - +22.9 ps
+     - +11.8 ps
+   * - Hold, every mode and corner (sign-off)
+     - -48.5 ps (shift, SS)
+     - +5.5 ps
+   * - Data pins over 70 ps at SS
+     - 477, worst 111.2 ps
+     - 2, worst 72.4 ps
+   * - Clock pins over 45 ps at SS / TT / FF (``clock_slew``)
+     - 17 / 5 / 2, worst 72.7 ps
+     - 0 / 0 / 0, worst 36.4 / 30.1 / 27.7 ps
+   * - Clock trunk on M6 and M7 (``clock_layers``)
+     - 81.2% of 9,099 um
+     - 81.8% of 9,526 um
+   * - Cell area, power at TT
+     - 11,140.5 um2, 55.4 mW
+     - 11,323.9 um2, 55.8 mW
+   * - Wire length
+     - 611,804 um
+     - 615,373 um
+   * - Detailed route
+     - 1 h 44 min, 33.7 GB
+     - 1 h 53 min, 38.2 GB
+
+Setup at SS fell by 11 ps but is met with margin. The two data pins over the
+limit are on nets of repair buffers that the placement and global-route
+repairs had put under 56 ps.
 
 Not checked
 -----------
 
-FIGURE
+The ECO stage (runs/eco_2.rst) was not run on this layout. The route guide
+file of the global-route stage is written before the clock slew passes of
+``flow/post_global_route.tcl``, so ``scripts/report_clock_trunk.py --guides``
+refuses it (18 trunk nets have no guide in it). The guides in the database,
+which the detailed router reads, are those of the incremental routes. The
+global-route share of the trunk was therefore not measured for this run.

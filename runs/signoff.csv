@@ -6,16 +6,16 @@ batch_splitter,bench_triangle_batch_cycles,24
 batch_splitter,bench_two_cluster_triangle_batch_cycles,24
 batch_splitter,bench_two_cluster_vertex_batch_cycles,12
 batch_splitter,bench_vertex_batch_cycles,12
-batch_splitter,cell_area_um2,11140.5
+batch_splitter,cell_area_um2,11323.9
 batch_splitter,core_area_um2,29495.9
 batch_splitter,die_area_um2,30968.8
-batch_splitter,excepted_endpoints,22087
+batch_splitter,excepted_endpoints,22089
 batch_splitter,exceptions,22
-batch_splitter,hold_slack_ns,-0.048545
+batch_splitter,hold_slack_ns,0.005538
 batch_splitter,max_delays_ns,1.176
 batch_splitter,period_ns,1.176
-batch_splitter,power_mw,55.4124
-batch_splitter,setup_slack_ns,0.022879
+batch_splitter,power_mw,55.8238
+batch_splitter,setup_slack_ns,0.011814
 batch_splitter,synth_cells,55957
-batch_splitter,timed_endpoints,52895
-batch_splitter,wire_length_um,611804
+batch_splitter,timed_endpoints,52898
+batch_splitter,wire_length_um,615373

@@ -10,18 +10,16 @@ enables. The block is built on ASAP7 at 850 MHz for an automotive mission
 profile, so it closes with end-of-life aging and tightened slew on top of the
 kit.
 
-![Routed block, main run 6](runs/main_6_layout.png)
+![Routed block, main run 7](runs/main_7_layout.png)
 
 ## Targets and results
 
 The RTL was frozen at commit 00df6f3 (doc/plan.rst, RTL freeze). Two RTL changes followed, each for a
 reason that a run reported: the ring buffer of the cluster queue outputs (main run 4) and one reset
-stage for each cluster valid output (main run 5). The layout figures come from main run 6, which took
-commit e0513c4 through `make final` and `make signoff` (runs/main_6.rst). Its sign-off run recorded its figures in
-`runs/signoff.csv`. A second whole sign-off run of the same layout, with the pending list brought up
-to date and one unmatched exception taken out of the functional SDC (commit 719df75), recorded them
-again (one exception fewer) and ended in SIGNOFF OPEN: 25 checks passed, and slack, clocks and electrical are open on
-the rows of `signoff/pending` (runs/signoff_main_6.txt). The block is not signed off.
+stage for each cluster valid output (main run 5). The layout figures come from main run 7, which ran
+`make signoff` on the flow of commit 2ebc784 from an empty build folder (runs/main_7.rst). The
+sign-off run that recorded `runs/signoff.csv` ran on the same build at commit 3c4eb9f, whose
+flow inputs are those of 2ebc784, so make rebuilt no stage. It ended in SIGNOFF OPEN: 27 checks passed, and electrical (data slew) is open on its row of `signoff/pending` (runs/signoff_main_7.txt). The block is not signed off.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -29,51 +27,54 @@ the rows of `signoff/pending` (runs/signoff_main_6.txt). The block is not signed
 | Cycles a vertex-bound batch (four clusters) | at most 16 | 12.00 (batches of 24 vertices) | bench `test=workload` |
 | First word after the closing beat | at most 10 cycles | 7 | bench `test=latency` |
 | One cluster, triangle- and vertex-bound | 33 and 24 cycles (interface specification, Rates) | 33 and 24 | bench `test=clusters` |
-| Bench runs | all pass | 12 of 12, and 24 of 24 gate-level items | sign-off run of main run 6 |
-| Mutants, coverage | 85% and 70% caught; 90% of lines and branches | 29 of 30 and 19 of 20 caught (survivors in Status); coverage passed | sign-off run of main run 6 |
-| Standard cells | about 47,000 | 55,957 in the sign-off size check; breakdown by unit in doc/plan.rst, Planned size | main run 6 |
-| Starting utilization and outline | 48% at about 1.2:1, die at most 30,970 um2 | die 192.414 x 160.949 um (30,969 um2), core 29,496 um2 | main run 6 |
-| Setup at SS, aging derate | WNS 0 | +22.9 ps | main run 6, sign-off |
-| Hold at FF, functional | 0 | +6.2 ps | main run 6 |
-| Hold in shift mode | 0 | -48.5 ps at SS on 4 endpoints from `scan_in[1]` | main run 6, sign-off |
-| Port skew | within 58.8 ps of the mean | passed at every corner | main run 6, sign-off |
-| Clock slew | 45 ps | 72.7 ps worst at SS, 17 pins over (one over at TT, 49.3 ps) | main run 6 |
-| Data slew | 70 ps | 111.2 ps worst at SS, 477 pins over | main run 6, sign-off |
-| Clock trunk on M6 and M7 | 95% | 81.2% of 9,099 um | main run 6 |
-| SLVT share | at most 25% | 9.7% | main run 6 |
-| Static IR drop | 2% a rail | passed on VDD and VSS | main run 6, sign-off |
-| DRC, LVS, routing, equivalence, RTL match, crossings | clean | passed; the router finished with no violations | main run 6, sign-off |
+| Bench runs | all pass | 16 of 16 bench items and 24 of 24 gate-level items | sign-off run of main run 7 |
+| Mutants, coverage | 85% and 70% caught; 90% of lines and branches | mutants and coverage passed (survivors in Status) | sign-off run of main run 7 |
+| Standard cells | about 47,000 | 55,957 in the sign-off size check; breakdown by unit in doc/plan.rst, Planned size | main run 7 |
+| Starting utilization and outline | 48% at about 1.2:1, die at most 30,970 um2 | die 192.414 x 160.949 um (30,969 um2), core 29,496 um2 | main run 7 |
+| Setup at SS, aging derate | WNS 0 | +11.8 ps | main run 7, sign-off |
+| Hold, every mode, FF to SS | 0 | +5.5 ps | main run 7, sign-off |
+| Port skew | within 58.8 ps of the mean | passed at every corner | main run 7, sign-off |
+| Clock slew | 45 ps | 36.4 ps worst at SS, 30.1 at TT, 27.7 at FF | main run 7, own check and sign-off |
+| Data slew | 70 ps | 72.4 ps worst at SS, 2 pins over; none over at TT and FF | main run 7, sign-off |
+| Clock trunk on M6 and M7 | 95% | 81.8% of 9,526 um | main run 7, own check |
+| SLVT share | at most 25% | 10.0% (7,454 of 74,506 logic cells) | main run 7, own check |
+| Static IR drop | 2% a rail | passed on VDD and VSS | main run 7, sign-off |
+| Power at TT, workload activity | (reported) | 55.8 mW | main run 7, sign-off |
+| DRC, LVS, routing, equivalence, RTL match, crossings | clean | passed; the router finished with no violations | main run 7, sign-off |
 
 This block is one level, so the sign-off tool's flat timing across a hierarchy has nothing to judge,
 and no partition views are written.
 
 ## Status
 
+Release 1.0 is not made, since the block is not signed off. The best routed database is main run 7's,
+and `make views` builds the views from it.
+
 Closed:
-- The specification, the plan with the RTL freeze, its outline and the planned size by unit, the
-  review table with the faults found in closure, and the integration notes (doc/integration.rst).
-- The full-size RTL and the bench of twelve runs, which also passes on the synthesized and final
-  netlists from random starts.
-- The flow to GDS with each stage redone by content: scan swap, clock gates copied by their loads,
-  clock tree with the SRAM clock pins on their own buffers, nine chains stitched leaf by leaf after the
-  tree, repair in a session of its own, global and detailed route, fill, extraction and GDS.
+- The specification, the plan with the RTL freeze, its outline, planned size by unit and repair
+  margins, the review table with the faults found in closure, and the integration notes
+  (doc/integration.rst).
+- The full-size RTL and the bench, which also passes on the synthesized and final netlists from random
+  starts.
+- The flow to GDS with each stage redone by content: scan swap, `scan_mode` buffered at its pin, clock
+  gates copied by their loads, clock tree with buffered clock ports and the SRAM clock pins on their own
+  buffers, nine chains stitched leaf by leaf after the tree, repair in a session of its own with
+  shift-mode hold repair, clock slew repair on the global routes, a slew repair after the global
+  route's timing repair, detailed route, fill, extraction and GDS.
 - `make signoff` runs the own checks beside the whole sign-off run with `--record`, and `make views`
   builds and reads back the block's views.
-- In main run 6: setup, functional hold, port skew, IR drop, DRC, LVS and routing pass.
+- In main run 7: setup, hold in every mode, clock slew, port skew, IR drop, DRC, LVS and routing pass.
+  runs/closure.rst lists every class of miss with its attempts.
 
 Open (each in `signoff/pending` with its figure and cause):
-- Hold in shift mode from `scan_in[1]` (-48.5 ps at SS). A shift-mode hold repair step was written and
-  tested on a tree database, but is not in the flow yet.
-- Data slew (477 pins over 70 ps at SS, worst 111 ps on the `scan_mode` port net, which port buffering
-  skips under case analysis) and clock slew (17 pins over 45 ps at SS, one at TT). The flow repairs
-  slew only on estimated wires; a post-route repair stage was written but its detailed route did not
-  converge, so it is not in the flow.
-- Clock trunk at 81.2% on M6 and M7 against 95%.
-- The first sign-off run of main run 6 also failed the exceptions check on a functional false path
-  that matched no path, and its own floorplan check did not know the port reset stages; both were
-  corrected after the run (commits 719df75 and 14bc675), and the second whole run, on the same layout
-  with the corrected SDC, passed both. `make signoff` from a clean checkout of the present
-  commit has not been run whole; it rebuilds from the netlist database, since the functional SDC changed.
+- Data slew: 2 pins over 70 ps at SS (72.4 and 71.7 ps), on repair buffers' nets whose routed wires
+  came out slower than their global routes. A post-route slew ECO stage (`flow/eco.tcl`,
+  runs/eco_2.rst) is written but not in the flow, because its incremental route was never run to the
+  end.
+- Clock trunk at 81.8% on M6 and M7 against 95%, after three attempts (runs/grt_trunk.rst). The
+  zero M6/M7 layer adjustment that did best at global route is not in the flow.
+- `make signoff` from a clean checkout was run in a checkout of commit 2ebc784 with an empty build
+  folder; the recorded run then took that build at 3c4eb9f without rebuilding.
 - `write_timing_model` ignores the SDC's derates, so the SS Liberty view has no aging derate
   (doc/integration.rst, Views).
 - Two mutants survive, and no port shows either in RTL simulation: an inverted clock at one table gate,
