@@ -52,14 +52,16 @@ CTS_STAMP := $(call stamp,cts,$(PLACE_STAMP) $(CTS_INPUTS))
 GLOBAL_ROUTE_STAMP := $(call stamp,global_route,$(CTS_STAMP) $(ROUTE_INPUTS))
 GLOBAL_ROUTE_REPAIR_STAMP := $(call stamp,global_route_repair,$(GLOBAL_ROUTE_STAMP) flow/global_route_repair.tcl)
 ROUTE_STAMP := $(call stamp,route,$(GLOBAL_ROUTE_REPAIR_STAMP) $(ROUTE_INPUTS))
+ECO_STAMP := $(call stamp,eco,$(ROUTE_STAMP) $(SDC) $(SHIFT_SDC) flow/eco.tcl flow/eco_drc.tcl flow/eco_extract.tcl flow/eco_size.tcl)
 TIMING_STAMP := $(call stamp,timing_reports,$(SDC) flow/report_timing.tcl)
 
-# Database that the final stage takes
-# A post-route ECO stage will write eco.odb from routed.odb, stamped by $(ROUTE_STAMP), flow/eco.tcl and
-# constraints/*.sdc, and this then names eco.odb.
-FINAL_SOURCE := $(BUILD)/routed.odb
+# Database that the final stage takes: the routed one after the slew ECO
+FINAL_SOURCE := $(BUILD)/eco.odb
 
-.PHONY: all synth floorplan global-place place cts global-route route final signoff signoff-checks views picture pictures \
+# Slew target of the ECO, 4 ps under the 70 ps limit of the SDC
+ECO_SLEW_TARGET := 66
+
+.PHONY: all synth floorplan global-place place cts global-route route eco final signoff signoff-checks views picture pictures \
   ci ci-flow ci-signoff coverage check-constraints check-floorplan adopt-build clean
 
 all: place
@@ -72,6 +74,7 @@ cts: $(BUILD)/cts.odb $(REPORTS)/cts_setup.rpt $(REPORTS)/cts_hold.rpt $(REPORTS
   $(REPORTS)/clock_tree_fast.rpt
 global-route: $(BUILD)/global_route_repaired.odb $(REPORTS)/global_route_setup.rpt $(REPORTS)/global_route_hold.rpt
 route: $(BUILD)/routed.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds $(REPORTS)/final_setup.rpt $(REPORTS)/final_hold.rpt
 
 # Synthesize
@@ -133,6 +136,12 @@ $(BUILD)/routed.odb: $(BUILD)/global_route_repaired.odb $(ROUTE_STAMP)
 	@echo "flow: detailed route"
 	$(ROUTE_STAGE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(STAGES)/5_route.odb $@
+
+# Swap the drivers of data pins whose routed slew is over the target, at 8 threads
+$(BUILD)/eco.odb: $(BUILD)/routed.odb $(ECO_STAMP)
+	@echo "flow: post-route slew ECO"
+	QT_QPA_PLATFORM=offscreen $(STAGE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=$(CURDIR)/$< ECO_OUTPUT=$(CURDIR)/$@ ECO_SLEW_TARGET=$(ECO_SLEW_TARGET)
 
 # Final database, DEF and netlist, written before extraction, then parasitics
 # The kit has one set of extraction rules, so one SPEF serves every corner, whatever its name.
@@ -373,7 +382,7 @@ signoff: final
 adopt-build:
 	@echo "flow: taking the build in $(BUILD) as up to date"
 	touch -c -d "@$$(date +%s.%N)" $(addprefix $(BUILD)/,synth.v synth.odb floorplan.odb global_placed.odb placed.odb \
-	  cts.odb global_routed.odb global_route_repaired.odb routed.odb final.def final.v final.spef final.odb final.gds) \
+	  cts.odb global_routed.odb global_route_repaired.odb routed.odb eco.odb final.def final.v final.spef final.odb final.gds) \
 	  $(wildcard $(REPORTS)/*.rpt) $(MODEL_SDC) $(VIEW_FILES)
 
 clean:

@@ -270,9 +270,44 @@ run that now covers it.
        likely but was not shown by a route.
      - minor
      - The ECO stage extracts in a session of its own and reads the SPEF
-       (runs/eco_2.rst). The stage is not in the flow.
-     - ECO run 2 (its route reached 8,435 violations after the first pass
-       and was not finished)
+       (runs/eco_2.rst, ``flow/eco_extract.tcl``).
+     - ``make eco`` in main run 8 (runs/eco_3.rst)
+   * - K14
+     - The routed slew of a long net can be a third above its global-route
+       estimate: in main run 7, 72.4 ps routed against 52.6 ps estimated on
+       the 50 um net of a repair buffer, and 71.7 against 55.1 ps on a 38 um
+       one. Median routed over estimated slew is 0.99 on all nets and 1.07 on
+       nets over 45 um, up to 1.46, so no stage margin before the route
+       catches the few outliers without buffering thousands of nets.
+     - serious
+     - ``flow/eco.tcl``, a stage between the route and the final stage,
+       swaps the driver of each data pin over 66 ps at SS for its faster
+       threshold voltage (the same layout, so no wire changes), or one size
+       up with a new route of its nets where it is at SLVT already, and
+       checks hold through every swapped cell at FF.
+     - sign-off ``electrical``; ``make eco`` in main run 8 (runs/eco_3.rst)
+   * - K15
+     - The clock layer check took the clock gate that drives a net for one
+       of its loads, so the 268 gate output nets that drive buffers counted
+       as leaf nets: 81.8% of 9,526 um for main run 7, against 79.2% of
+       9,923 um with the driver left out.
+     - minor
+     - The check leaves a net's driver (Y of a buffer or inverter, GCLK of a
+       gate) out of its loads.
+     - own check ``clock_layers`` on main run 8, which fails at 79.2%
+   * - K16
+     - The tree builder's trunk is many short nets, 0.317 trunk pins a um of
+       half-perimeter in main run 7. The detailed router's climb from each
+       pin to M6 leaves 0.70 um below M6 a pin (0.29 um on M2 and M3, where
+       no trunk wire is guided), so this tree cannot reach 95% on M6 and M7
+       however it is routed: M2 and M3 alone took 8.6% of the trunk.
+     - serious
+     - Not fixed. A coarser tree cut the pins by 27% but the pins a um by
+       only an eighth (runs/tree_trunk.rst); 95% needs fewer than 0.076
+       pins a um, a trunk of few long spines. The item stays open in
+       ``signoff/pending``.
+     - own check ``clock_layers``; ``scripts/count_clock_trunk.tcl`` on
+       main run 7 and tree-coarse
 
 Surviving mutants
 -----------------

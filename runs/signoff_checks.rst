@@ -25,7 +25,12 @@ decides the target.
    * - ``clock_layers``
      - ``scripts/check_clock_layers.py``
      - at least 95% of the ``core_clk`` wire above the leaf level on M6 and
-       M7, from the routed DEF
+       M7, from the routed DEF. A trunk net is one whose loads are all
+       buffers or inverters; a net with a register, SRAM or clock gate among
+       its loads is a leaf net. Until main run 7 the check also took a net's
+       driving clock gate for a load, which moved the 268 gate output nets
+       that drive buffers out of the trunk (81.8% of 9,526 um on main run 7,
+       against 79.2% of 9,923 um counted right)
    * - ``slvt_share``
      - ``scripts/check_vt_share.tcl``
      - at most 25% SLVT among the logic cells (fill, decap, taps and SRAMs
@@ -60,8 +65,20 @@ area:
      - the placed database, with no clock tree, and its estimated parasitics
      - failed: 10,220 of 10,268 clock pins over 45 ps, worst 4,880 ps
    * - ``clock_layers``
-     - a small DEF whose trunk runs on M4
-     - failed: 27.6% of the trunk on M6 and M7
+     - a small DEF whose trunk runs on M4; after the driver fix, main run
+       7's final DEF
+     - failed: 27.6% of the trunk on M6 and M7; failed: 79.2% of 9,923 um
+       (1,008 trunk nets, against 740 before the fix)
+   * - ECO router report (``flow/eco_drc.tcl``)
+     - copies of a router report of main run 7 with a violation added that
+       names a rerouted net, one added within 1 um of a rerouted net's pins,
+       and a line of no known kind
+     - counted 1 touching violation in each of the first two, and stopped
+       with ``cannot read the router report line`` on the third; the
+       unchanged report gave 4 violations, none touching
+   * - ``scripts/count_clock_trunk.tcl`` (a report)
+     - main run 7's synthesized database, which has no clock tree
+     - failed: ``core_clk has no trunk net``
    * - ``slvt_share``
      - a tree database with every second LVT cell swapped for its SLVT twin
      - failed: 55.2% SLVT

@@ -89,8 +89,11 @@ def main():
     print(f"check: clock layers of {port} in {def_path}")
 
     # Walk the tree from the clock port through buffers, inverters and clock gates
-    # A net that reaches any other cell (a flop, a clock gate or an SRAM) is a leaf net, and the
-    # nets whose loads are all buffers or inverters form the trunk above the leaf level.
+    # A net whose loads reach any other cell (a flop, a clock gate or an SRAM) is a leaf net, and
+    # the nets whose loads are all buffers or inverters form the trunk above the leaf level. The
+    # net's driver (Y of a buffer or inverter, GCLK of a gate) is no load: a gate's output net that
+    # drives buffers is trunk. Until main run 7 the check took the driving gate for a load, and so
+    # counted 268 such nets as leaf nets.
     by_pin = {}
     for name, net in nets.items():
         for pin in net["pins"]:
@@ -113,8 +116,12 @@ def main():
                 continue
             master = masters[instance]
             if re.match(r"(BUF|INV|CKINV|HB)", master):
+                if pin == "Y":
+                    continue
                 queue.extend(other for other, _ in by_pin[instance] if other != name)
             elif re.match(r"ICG", master):
+                if pin == "GCLK":
+                    continue
                 leaf = True
                 queue.extend(other for other, other_pin in by_pin[instance] if other_pin == "GCLK")
             else:

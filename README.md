@@ -96,7 +96,8 @@ You need the tools of this machine: Verilator, Icarus Verilog, Yosys (with
 |---|---|
 | `make ci` | the test command: the sign-off tool's lock, design, bench and mutant checks, the RTL coverage check, the flow through global placement with its constraint and floorplan checks, and an early sign-off run on the placed design |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement, with the timing reports |
-| `make final` | the clock tree with the scan chains, routing, fill, extraction and GDS, with the timing reports |
+| `make eco` | the post-route slew ECO on the routed database (`flow/eco.tcl`): drivers of data pins over 66 ps at SS go to a faster threshold voltage, or one size up with a new route of their nets |
+| `make final` | the clock tree with the scan chains, routing, the slew ECO, fill, extraction and GDS, with the timing reports |
 | `make signoff` | everything to GDS, the own checks of the final layout (`make signoff-checks`, each run whatever the others give), then the whole sign-off run with `--record`, and a table of every check; it fails if an own check fails outside `signoff/pending` or the run is neither PASS nor OPEN |
 | `make views` | the block's views for the SoC in `build/batch_splitter/views/` (GDS, LEF abstract, netlist with and without supplies, Liberty at SS, TT and FF, SPEF, the SDC of each mode), each read back in a fresh session |
 | `make coverage` | line and branch coverage of the RTL by the bench, at least 90% of each |
