@@ -91,7 +91,7 @@ plusargs (``test=NAME``) and a run record by its file under runs/.
        SDFH cells used.
      - ``make signoff-checks``, check ``clock_slew`` (every clock pin, both
        modes, every corner, routed layout), and the sign-off timing check;
-       main run 7 (runs/main_7.rst) passes both, worst 36.4 ps at SS, 30.1
+       main run 8 (runs/main_8.rst) passes both, worst 36.4 ps at SS, 30.1
        ps at TT and 27.7 ps at FF
    * - R9
      - 7,700 scan flops and the compare XORs leave 0.047 um2 a cell for the
@@ -100,9 +100,9 @@ plusargs (``test=NAME``) and a run record by its file under runs/.
      - The outline is sized from the first synthesis for 48%.
      - floorplan check in CI (``scripts/check_floorplan``) on the placed
        design, and again in ``make signoff-checks`` (check ``floorplan``) on
-       the routed layout; main run 7 reached 57.8% at global route and
-       passed the sign-off size and goal checks on the fixed outline
-       (runs/main_7.rst)
+       the routed layout; main run 7 reached 57.8% at global route, and
+       main run 8 passed the sign-off size and goal checks on the fixed
+       outline (runs/main_7.rst, runs/main_8.rst)
    * - R10
      - The close loop had the OR of each lane's 32 hit bits inside S2, beyond
        the 912 ps that a stage has at SS with aging.
@@ -110,8 +110,8 @@ plusargs (``test=NAME``) and a run record by its file under runs/.
      - S1 registers hit flags and hit local indices; S2 starts from them.
      - derated SS timing through the vertex count register at placement
        (runs/place_2.rst), and ``make signoff-checks``, check
-       ``derated_timing``, on the routed layout; main run 7 met setup at SS
-       by 11.8 ps with the aging derate (runs/main_7.rst)
+       ``derated_timing``, on the routed layout; main run 8 met setup at SS
+       by 11.6 ps with the aging derate (runs/main_8.rst)
    * - C1
      - Ten disjoint triangles in four beats make 15 vertex words (at the
        built depth of 24, eight in three beats make 12); with a six-word write
@@ -144,9 +144,10 @@ Faults found in closure
 -----------------------
 
 The rows below were found while the routed layout was closed, from the
-reports of main runs 4 to 7 and the ECO runs (runs/main_4.rst to
-runs/main_7.rst, runs/eco_1.rst, runs/eco_2.rst). Each names the check or
-run that now covers it.
+reports of main runs 4 to 8, the ECO runs and the trunk trials
+(runs/main_4.rst to runs/main_8.rst, runs/eco_1.rst to runs/eco_3.rst,
+runs/grt_trunk.rst, runs/tree_trunk.rst). Each names the check or run that
+now covers it.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +252,7 @@ run that now covers it.
      - minor
      - The post-tree step puts a BUFx16f at each clock port before the first
        parasitics estimate.
-     - own check ``clock_slew`` and sign-off ``clocks``, main run 7
+     - own check ``clock_slew`` and sign-off ``clocks``, main runs 7 and 8
    * - K12
      - The flow repaired hold against the functional SDC only, so shift-mode
        hold from ``scan_in[*]`` into the first flop of a chain missed by
@@ -260,7 +261,7 @@ run that now covers it.
      - ``flow/shift_hold.tcl`` repairs hold in shift after the functional
        repair of the post-tree step, with ``scan_en`` free, and reads the
        functional SDC back unchanged (runs/eco_1.rst, runs/main_7.rst).
-     - sign-off ``slack`` (hold in shift at every corner), main run 7
+     - sign-off ``slack`` (hold in shift at every corner), main runs 7 and 8
    * - K13
      - ``extract_parasitics`` rewrites the wires of every net of the
        database it reads. The first post-route ECO extracted in the session

@@ -29,7 +29,7 @@ Signal routing        flow settings      M2 to M7
 Supply grid           flow settings      rails on M1 and M2, straps on M5 to M9, supply pins on M9
 Starting utilization  main run 7         46.5% (standard cells and SRAMs after synthesis over the core)
 Cells                 main run 7         55,965 with the eight SRAMs after synthesis
-Power                 main run 7         55.8 mW at the typical corner with the workload's activity
+Power                 main run 8         55.8 mW at the typical corner with the workload's activity
 ====================  =================  ====================================================
 
 Pins
@@ -109,7 +109,7 @@ registers, so your clock tree must balance to that arrival.
 ==========  ===========================================================================
 Run         Mean ``core_clk`` arrival at the port registers
 ==========  ===========================================================================
-main run 7  354.7 ps at SS, 258.3 ps at TT, 208.9 ps at FF (read by ``make views``)
+main run 8  354.7 ps at SS, 258.3 ps at TT, 208.9 ps at FF (read by ``make views``)
 ==========  ===========================================================================
 
 Resets
@@ -252,7 +252,7 @@ SoC.
 ==========  ===========================================================================
 Run         Static drop
 ==========  ===========================================================================
-main run 7  ``VSS`` 1.06% (7.4 mV), ``VDD`` 0.49% (3.4 mV)
+main run 8  ``VSS`` 1.06% (7.4 mV), ``VDD`` 0.49% (3.4 mV)
 ==========  ===========================================================================
 
 Scan
@@ -339,14 +339,19 @@ Open items
 ----------
 
 ``signoff/pending`` lists every check that the last whole sign-off run (main
-run 7) missed, each under its key with its figure and cause. As the file
-stands:
+run 8) left open, each under its key with its figure and cause. As the file
+stands, every check of the sign-off tool passes, and one own check is open:
 
 =====================================  ============================================================
 Key                                    Figure
 =====================================  ============================================================
-``batch_splitter:electrical:slew``     2 data pins over 70 ps at SS, worst 72.4 ps, none at TT or FF
-``clock_layers``                       81.8% of the ``core_clk`` trunk on M6 and M7, target 95%
+``clock_layers``                       79.2% of the ``core_clk`` trunk on M6 and M7, target 95%
 =====================================  ============================================================
 
-The block is not signed off while these rows stand.
+The detailed router, reading the routed block back in the post-route slew ECO
+(``flow/eco.tcl``), reported 1,028 spacing violations on M1 to M3 on nets
+that the ECO did not touch, which the sign-off ``drc`` check does not find;
+runs/eco_3.rst counts them by layer. A top that reroutes inside the block
+would meet them too.
+
+The block meets the requirements in full only when the row is gone.

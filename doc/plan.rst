@@ -375,7 +375,11 @@ from the tree on. Data slew is repaired to 56 ps, 80% of the 70 ps limit,
 because main run 6, repaired to the limit, ended with 477 pins between 70 and
 111 ps. Clock pins are repaired to 40 ps against 45, once on placement
 estimates after the tree and twice on the global routes, whose parasitics
-come closer to the routed wires.
+come closer to the routed wires. After the route, the slew ECO stage takes
+every data pin over 66 ps at SS on the extracted layout, 4 ps under the limit:
+in main run 7 the routed slew of nets over 45 um was a median 1.07 times
+their global-route estimate and up to 1.46 times, which no margin before the
+route covers without buffering thousands of nets (runs/eco_3.rst).
 
 Floorplan
 ---------

@@ -1,6 +1,9 @@
 ECO run 2: post-route slew ECO, routed incrementally
 ====================================================
 
+The script described here is ``flow/eco.tcl`` as of commit dc7c195. ECO run 3
+(eco_3.rst) replaced it with the stage that the flow now runs.
+
 ``flow/eco.tcl`` is written as a stage between detailed route and the final
 stage, and is not yet in the flow. It takes main run 6's routed database
 (``routed.odb``, with fillers), repairs the data slew over 70 ps and the clock

@@ -292,6 +292,38 @@ SRAMs.
      - 0 (router)
      - 11,323.9 um2 at sign-off, 57.8% at global route
      - ``main_7.rst``
+   * - tree-coarse
+     - clock tree and global route stages on main-7's placement, 4 threads:
+       clusters of 24 within 25 um, buffers every 40 um, branch buffers at
+       20 um, M6 and M7 at adjustment 0
+     - -24.3
+     - -157.3
+     - +2.1 / 0
+     - not read
+     - not routed
+     - 11,265.4 um2 at global route, 57.2%
+     - ``tree_trunk.rst``
+   * - eco-3
+     - ``make eco`` on main-7's routed database (commit ba1d32e), 8 threads:
+       7 drivers swapped, one resized and its 2 nets routed again
+     - 0.0 (worst slack +11.8, in session)
+     - 0.0
+     - +5.5 / 0 (in session)
+     -
+     - 1,028 on untouched nets, none at the rerouted ones (router)
+     -
+     - ``eco_3.rst``
+   * - main-8
+     - ``make signoff`` (commit ba1d32e) on main-7's build: stages to the
+       route unchanged by content, then the ECO, final stage, views, own
+       checks and the whole sign-off run
+     - 0.0 (worst slack +11.6)
+     - 0.0
+     - +5.5 / 0
+     - as main-7
+     - 0 (sign-off ``drc``); the ECO's router read 1,028 on untouched nets
+     - as main-7 but seven cells
+     - ``main_8.rst``
 
 place-1 was repeated with the same results (``place_1.rst``). Between place-0
 and place-1 only the functional SDC changed: its false paths

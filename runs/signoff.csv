@@ -11,11 +11,11 @@ batch_splitter,core_area_um2,29495.9
 batch_splitter,die_area_um2,30968.8
 batch_splitter,excepted_endpoints,22089
 batch_splitter,exceptions,22
-batch_splitter,hold_slack_ns,0.005538
+batch_splitter,hold_slack_ns,0.005535
 batch_splitter,max_delays_ns,1.176
 batch_splitter,period_ns,1.176
-batch_splitter,power_mw,55.8238
-batch_splitter,setup_slack_ns,0.011814
+batch_splitter,power_mw,55.824
+batch_splitter,setup_slack_ns,0.011628
 batch_splitter,synth_cells,55957
 batch_splitter,timed_endpoints,52898
 batch_splitter,wire_length_um,615373

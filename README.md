@@ -10,16 +10,20 @@ enables. The block is built on ASAP7 at 850 MHz for an automotive mission
 profile, so it closes with end-of-life aging and tightened slew on top of the
 kit.
 
-![Routed block, main run 7](runs/main_7_layout.png)
+![Routed block, main run 7 (main run 8 differs in seven cells and two nets)](runs/main_7_layout.png)
 
 ## Targets and results
 
 The RTL was frozen at commit 00df6f3 (doc/plan.rst, RTL freeze). Two RTL changes followed, each for a
 reason that a run reported: the ring buffer of the cluster queue outputs (main run 4) and one reset
-stage for each cluster valid output (main run 5). The layout figures come from main run 7, which ran
-`make signoff` on the flow of commit 2ebc784 from an empty build folder (runs/main_7.rst). The
-sign-off run that recorded `runs/signoff.csv` ran on the same build at commit 3c4eb9f, whose
-flow inputs are those of 2ebc784, so make rebuilt no stage. It ended in SIGNOFF OPEN: 27 checks passed, and electrical (data slew) is open on its row of `signoff/pending` (runs/signoff_main_7.txt). The block is not signed off.
+stage for each cluster valid output (main run 5). The figures come from main run 8 (runs/main_8.rst):
+`make signoff` at commit ba1d32e on main run 7's build, whose stages up to the detailed route are
+unchanged by content since main run 7 ran from an empty build folder at commit 2ebc784. Main run 8 ran
+the post-route slew ECO stage, the final stage, the views, the own checks and the whole sign-off run.
+Its recorded sign-off run (commit 59a0434, `runs/signoff.csv`, runs/signoff_main_8.txt) ended in
+SIGNOFF PASS: 28 checks passed, the rest not applicable. `signoff run signoff/batch_splitter.toml --release`
+on the same build passed too (29 checks, its record check comparing the figures). One own check, the clock
+trunk on M6 and M7, misses the statement of work and stays in `signoff/pending`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -27,28 +31,30 @@ flow inputs are those of 2ebc784, so make rebuilt no stage. It ended in SIGNOFF 
 | Cycles a vertex-bound batch (four clusters) | at most 16 | 12.00 (batches of 24 vertices) | bench `test=workload` |
 | First word after the closing beat | at most 10 cycles | 7 | bench `test=latency` |
 | One cluster, triangle- and vertex-bound | 33 and 24 cycles (interface specification, Rates) | 33 and 24 | bench `test=clusters` |
-| Bench runs | all pass | 16 of 16 bench items and 24 of 24 gate-level items | sign-off run of main run 7 |
-| Mutants, coverage | 85% and 70% caught; 90% of lines and branches | mutants and coverage passed (survivors in Status) | sign-off run of main run 7 |
-| Standard cells | about 47,000 | 55,957 in the sign-off size check; breakdown by unit in doc/plan.rst, Planned size | main run 7 |
-| Starting utilization and outline | 48% at about 1.2:1, die at most 30,970 um2 | die 192.414 x 160.949 um (30,969 um2), core 29,496 um2 | main run 7 |
-| Setup at SS, aging derate | WNS 0 | +11.8 ps | main run 7, sign-off |
-| Hold, every mode, FF to SS | 0 | +5.5 ps | main run 7, sign-off |
-| Port skew | within 58.8 ps of the mean | passed at every corner | main run 7, sign-off |
-| Clock slew | 45 ps | 36.4 ps worst at SS, 30.1 at TT, 27.7 at FF | main run 7, own check and sign-off |
-| Data slew | 70 ps | 72.4 ps worst at SS, 2 pins over; none over at TT and FF | main run 7, sign-off |
-| Clock trunk on M6 and M7 | 95% | 81.8% of 9,526 um | main run 7, own check |
-| SLVT share | at most 25% | 10.0% (7,454 of 74,506 logic cells) | main run 7, own check |
-| Static IR drop | 2% a rail | passed on VDD and VSS | main run 7, sign-off |
-| Power at TT, workload activity | (reported) | 55.8 mW | main run 7, sign-off |
-| DRC, LVS, routing, equivalence, RTL match, crossings | clean | passed; the router finished with no violations | main run 7, sign-off |
+| Bench runs | all pass | 16 of 16 bench items and 24 of 24 gate-level items | sign-off run of main run 8 |
+| Mutants, coverage | 85% and 70% caught; 90% of lines and branches | mutants and coverage passed (survivors in Status) | sign-off run of main run 8 |
+| Standard cells | about 47,000 | 55,957 in the sign-off size check; breakdown by unit in doc/plan.rst, Planned size | main run 8 |
+| Starting utilization and outline | 48% at about 1.2:1, die at most 30,970 um2 | die 192.414 x 160.949 um (30,969 um2), core 29,496 um2 | main run 8 |
+| Setup at SS, aging derate | WNS 0 | +11.6 ps | main run 8, sign-off |
+| Hold, every mode, FF to SS | 0 | +5.5 ps | main run 8, sign-off |
+| Port skew | within 58.8 ps of the mean | passed at every corner | main run 8, sign-off |
+| Clock slew | 45 ps | 36.4 ps worst at SS, 30.1 at TT, 27.7 at FF | main run 8, own check and sign-off |
+| Data slew | 70 ps | 67.6 ps worst at SS, no pin over (main run 7: 72.4 ps, 2 pins over) | main run 8, sign-off, and a session on its SS parasitics |
+| Clock trunk on M6 and M7 | 95% | 79.2% of 9,923 um (1,008 trunk nets) | main run 8, own check |
+| SLVT share | at most 25% | 10.0% (7,460 of 74,506 logic cells) | main run 8, own check |
+| Static IR drop | 2% a rail | passed on VDD and VSS | main run 8, sign-off |
+| Power at TT, workload activity | (reported) | 55.8 mW | main run 8, sign-off |
+| DRC, LVS, routing, equivalence, RTL match, crossings | clean | passed | main run 8, sign-off |
 
 This block is one level, so the sign-off tool's flat timing across a hierarchy has nothing to judge,
 and no partition views are written.
 
 ## Status
 
-Release 1.0 is not made, since the block is not signed off. The best routed database is main run 7's,
-and `make views` builds the views from it.
+Release 1.0 is main run 8: the recorded sign-off run at commit 59a0434, with the flow of commit
+ba1d32e; `make signoff` rebuilds its layout and `make views` its views. Every check of the sign-off tool
+passes, but the block is not signed off against the whole statement of work: its clock trunk
+requirement (95% on M6 and M7) is not met and is listed in `signoff/pending`.
 
 Closed:
 - The specification, the plan with the RTL freeze, its outline, planned size by unit and repair
@@ -60,21 +66,26 @@ Closed:
   gates copied by their loads, clock tree with buffered clock ports and the SRAM clock pins on their own
   buffers, nine chains stitched leaf by leaf after the tree, repair in a session of its own with
   shift-mode hold repair, clock slew repair on the global routes, a slew repair after the global
-  route's timing repair, detailed route, fill, extraction and GDS.
+  route's timing repair, detailed route, a post-route slew ECO (`flow/eco.tcl`), fill, extraction and
+  GDS.
 - `make signoff` runs the own checks beside the whole sign-off run with `--record`, and `make views`
   builds and reads back the block's views.
-- In main run 7: setup, hold in every mode, clock slew, port skew, IR drop, DRC, LVS and routing pass.
-  runs/closure.rst lists every class of miss with its attempts.
+- In main run 8 every check of the sign-off tool passes: setup, hold in every mode, data and clock
+  slew, port skew, IR drop, DRC, LVS and routing among them. runs/closure.rst lists every class of miss
+  with its attempts.
 
-Open (each in `signoff/pending` with its figure and cause):
-- Data slew: 2 pins over 70 ps at SS (72.4 and 71.7 ps), on repair buffers' nets whose routed wires
-  came out slower than their global routes. A post-route slew ECO stage (`flow/eco.tcl`,
-  runs/eco_2.rst) is written but not in the flow, because its incremental route was never run to the
-  end.
-- Clock trunk at 81.8% on M6 and M7 against 95%, after three attempts (runs/grt_trunk.rst). The
-  zero M6/M7 layer adjustment that did best at global route is not in the flow.
-- `make signoff` from a clean checkout was run in a checkout of commit 2ebc784 with an empty build
-  folder; the recorded run then took that build at 3c4eb9f without rebuilding.
+Open:
+- Clock trunk at 79.2% on M6 and M7 against 95% (own check `clock_layers`, in `signoff/pending`). The
+  tree builder's trunk has 0.317 pins a um, and the router's climb from each pin to M6 leaves 0.70 um
+  below M6, so this tree cannot reach 95% however it is routed; a trunk of few long spines would be
+  needed and is not built (runs/tree_trunk.rst). Until main run 8 the check counted gate output nets
+  as leaf nets and read 81.8%.
+- The detailed router reads main run 7's routed wires back with 1,028 spacing violations on nets that
+  the ECO did not touch, which the sign-off deck does not find; the ECO stage therefore stops the router
+  after two passes and fails only on a violation at a rerouted net (runs/eco_3.rst). The cause was not
+  found.
+- `make signoff` from an empty build folder last ran for main run 7 (commit 2ebc784); main run 8
+  rebuilt from the ECO stage on.
 - `write_timing_model` ignores the SDC's derates, so the SS Liberty view has no aging derate
   (doc/integration.rst, Views).
 - Two mutants survive, and no port shows either in RTL simulation: an inverted clock at one table gate,
