@@ -86,6 +86,9 @@ Open:
   found.
 - `make signoff` from an empty build folder last ran for main run 7 (commit 2ebc784); main run 8
   rebuilt from the ECO stage on.
+- The derated timing report (`scripts/report_derated_timing.tcl`, own check `derated_timing`) gives the
+  derate factor per endpoint of the 20 worst functional paths at SS, not on each cell arc and not one
+  path per clock and mode.
 - `write_timing_model` ignores the SDC's derates, so the SS Liberty view has no aging derate
   (doc/integration.rst, Views).
 - Two mutants survive, and no port shows either in RTL simulation: an inverted clock at one table gate,
