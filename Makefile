@@ -332,6 +332,24 @@ views: $(VIEW_FILES)
 	done; \
 	exit $$status
 
+# Derated setup report at SS: the worst path of each clock in each mode, with the derate on each arc
+# Each mode is timed in a session of its own. The report fails where the launch side of a path lacks the
+# late derates that the requirements set: variation 5% on cells and wires, 10% on the typical-only SRAMs,
+# and 6% aging on cells.
+DERATED_WORK := $(BUILD)/derated_timing
+DERATES := --variation 1.05 --aging 1.06 --macro-late 1.10
+.PHONY: derated-timing
+derated-timing: $(BUILD)/final.odb
+	rm -rf $(DERATED_WORK)
+	mkdir -p $(REPORTS)
+	status=0; for mode in func:$(SDC) shift:$(SHIFT_SDC); do \
+	  $(FINAL_CHECK) RUN_SCRIPT=$(CURDIR)/scripts/report_derated_timing.tcl RUN_LOG_NAME_STEM=report_derated_timing_$${mode%%:*} \
+	    CHECK_MODE=$${mode%%:*} CHECK_SDC=$(CURDIR)/$${mode#*:} DERATED_WORK=$(CURDIR)/$(DERATED_WORK) || status=1; \
+	done; \
+	python3 scripts/report_derated_timing.py $(DERATED_WORK) $(REPORTS)/derated_setup_ss.rpt --modes func shift \
+	  --clocks core_clk reg_clk $(DERATES) || status=1; \
+	exit $$status
+
 # Own checks of the final layout
 # A miss fails the target unless signoff/pending lists the check's key. Every check runs whatever the
 # others give, and the summary at the end decides.
@@ -355,8 +373,7 @@ signoff-checks: $(BUILD)/final.odb
 	-$(OWN_CHECK) clock_layers python3 scripts/check_clock_layers.py $(BUILD)/final.def core_clk $(REPORTS)/clock_layers.rpt
 	-$(OWN_CHECK) slvt_share $(FINAL_CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_vt_share.tcl RUN_LOG_NAME_STEM=check_vt_share \
 	  REPORT_FILE=$(CURDIR)/$(REPORTS)/vt_share.rpt
-	-$(OWN_CHECK) derated_timing $(FINAL_CHECK) RUN_SCRIPT=$(CURDIR)/scripts/report_derated_timing.tcl \
-	  RUN_LOG_NAME_STEM=report_derated_timing REPORT_FILE=$(CURDIR)/$(REPORTS)/derated_setup_ss.rpt
+	-$(OWN_CHECK) derated_timing $(MAKE) --no-print-directory derated-timing
 	-$(OWN_CHECK) views $(MAKE) --no-print-directory views
 	scripts/signoff_summary --own $(OWN_RESULTS) --keys "$(OWN_KEYS)"
 

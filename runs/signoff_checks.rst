@@ -36,9 +36,19 @@ decides the target.
      - at most 25% SLVT among the logic cells (fill, decap, taps and SRAMs
        left out)
    * - ``derated_timing``
-     - ``scripts/report_derated_timing.tcl``
-     - writes the derated setup report at SS, with the factor that the
-       derates give each of the 20 worst paths; fails only if it cannot run
+     - ``make derated-timing``: ``scripts/report_derated_timing.tcl`` and
+       ``scripts/report_derated_timing.py``
+     - writes the derated setup report at SS: the worst path of each clock
+       (``core_clk``, ``reg_clk``) in each mode (functional, shift), each
+       mode in a tool session of its own, with every arc's delay without and
+       with the SDC's derates and their ratio. It fails where a path is
+       missing or unreadable, where the timing without derates follows other
+       pins, or where an arc of 2 ps or more on the launch side (launch
+       clock, clock to output, data) lacks the late derate that the
+       requirements set: 1.05 x 1.06 on cells, 1.05 on wires, 1.10 x 1.06 on
+       the SRAMs, within 0.5% plus the rounding of the JSON clock arrivals.
+       Capture clock arcs are shown and not judged, since at a port the
+       capture edge is the budget's reference register, timed late
    * - ``scan_shift``
      - ``scripts/scan_shift_check``
      - shifts a pattern through all nine chains of the final netlist in
@@ -83,8 +93,14 @@ area:
      - a tree database with every second LVT cell swapped for its SLVT twin
      - failed: 55.2% SLVT
    * - ``derated_timing``
-     - a SPEF path that does not exist
-     - failed: cannot read the file
+     - a SPEF path that does not exist (the first version, which reported
+       the 20 worst functional paths); for the present version, main run
+       8's final layout timed with a copy of the functional SDC whose aging
+       factor is 1.0, and the report's inputs with one file removed
+     - failed: cannot read the file; failed with 23 arcs of the functional
+       ``core_clk`` and ``reg_clk`` paths at a derate of 1.050 where 1.113
+       is due; failed: ``mode shift clock reg_clk: no path read``. The true
+       SDC on the same layout passed (runs/derated_timing_main_8.txt)
    * - ``scan_shift``
      - the clock tree database of main run 4 with a chain list in which two
        neighbours of chain 3 (positions 500 and 501) are swapped

@@ -1,8 +1,11 @@
-# Derated setup report at SS
+# Derated setup paths at SS, one mode a session
 
-# Load the final layout at the slow corner with its extracted parasitics and the functional SDC
+# Load the final layout at the slow corner with its extracted parasitics and the SDC of one mode, as the
+# sign-off run times setup, with the SDC's variation and aging derates.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
+set mode $::env(CHECK_MODE)
+set work $::env(DERATED_WORK)
 set ::env(SIGNOFF_ROLE) slow
 foreach library $::env(SLOW_LIB_FILES) {
   read_liberty $library
@@ -10,70 +13,60 @@ foreach library $::env(SLOW_LIB_FILES) {
 read_db $::env(CHECK_ODB)
 read_spef $::env(CHECK_SPEF)
 set ::clock_tree_built 1
-read_sdc [lindex $::env(CHECK_SDCS) 0]
-set paths 20
+read_sdc $::env(CHECK_SDC)
+file mkdir $work
 
-# Keep the arrival of every point on the worst paths, derated as the SDC sets it
-proc path_points {ends} {
-  set found {}
-  foreach end $ends {
-    set points {}
-    foreach point [get_property $end points] {
-      lappend points [list [get_full_name [get_property $point pin]] [get_property $point arrival]]
-    }
-    lappend found $points
+# Write the slack and each data path point's pin and arrival in ps at full precision, since the JSON
+# report gives four digits only
+proc write_points {end path} {
+  set out [open $path w]
+  puts $out "slack\t[get_property $end slack]"
+  foreach point [get_property $end points] {
+    puts $out "[get_full_name [get_property $point pin]]\t[get_property $point arrival]"
   }
-  return $found
+  close $out
 }
 
-set ends [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 -sort_by_slack]
-if {![llength $ends]} {
-  puts "check: derated timing FAILED, no setup path found"
-  exit 1
+# Find the worst setup path of each clock's path group, and keep the pins of its data path
+# A clock with no path writes no file, which the report then counts as a failure.
+set clocks {}
+foreach clock [all_clocks] {
+  lappend clocks [get_name $clock]
 }
-set worst [get_property [lindex $ends 0] slack]
-set derated [path_points $ends]
-
-# Give the five worst paths in full, derated
-set full [file rootname $::env(REPORT_FILE)]_paths.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \
-  -digits 1 > $full
-
-# Time the same paths once more without derates, to show the factor on each path
-unset_timing_derate
-set plain [path_points [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 \
-  -sort_by_slack]]
-set plain_by_end {}
-foreach points $plain {
-  dict set plain_by_end [lindex $points end 0] $points
-}
-
-# Report the factor of each path, from its first to its last point
-set report [open $::env(REPORT_FILE) w]
-puts $report "Setup at SS with the functional SDC's derates, extracted parasitics, propagated clocks"
-puts $report "The SDC sets a late derate of 1.05 x 1.06 (variation and aging) on cells at SS."
-puts $report [format "Worst slack %.1f ps, the five worst paths in full in %s\n" $worst [file tail $full]]
-puts $report [format "%-60s %12s %12s %8s" Endpoint "Derated ps" "Plain ps" Factor]
-set factors {}
-foreach points $derated {
-  set end [lindex $points end 0]
-  if {![dict exists $plain_by_end $end]} {
+set clocks [lsort $clocks]
+set through {}
+foreach clock $clocks {
+  set ends [find_timing_paths -path_delay max -path_group $clock -group_path_count 1 -endpoint_path_count 1 \
+    -sort_by_slack]
+  if {![llength $ends]} {
+    puts "derated: mode $mode clock $clock has no setup path"
     continue
   }
-  set derated_span [expr {[lindex $points end 1] - [lindex $points 0 1]}]
-  set other [dict get $plain_by_end $end]
-  set plain_span [expr {[lindex $other end 1] - [lindex $other 0 1]}]
-  if {$plain_span > 0} {
-    set factor [expr {$derated_span / $plain_span}]
-    lappend factors $factor
-    puts $report [format "%-60s %12.1f %12.1f %8.3f" [string range $end 0 59] $derated_span $plain_span $factor]
+  set pins {}
+  foreach point [get_property [lindex $ends 0] points] {
+    lappend pins [get_property $point pin]
   }
+  dict set through $clock $pins
+  write_points [lindex $ends 0] $work/${mode}_${clock}_derated.tsv
+  report_checks -path_delay max -path_group $clock -group_path_count 1 -format json \
+    > $work/${mode}_${clock}_derated.json
+  report_checks -path_delay max -path_group $clock -group_path_count 1 -format full_clock_expanded \
+    -fields {input_pins slew capacitance} -digits 1 > $work/${mode}_${clock}_derated.rpt
 }
-if {![llength $factors]} {
-  close $report
-  puts "check: derated timing FAILED, no path could be compared"
-  exit 1
+
+# Time the same paths with no derate, through every pin of each data path
+unset_timing_derate
+dict for {clock pins} $through {
+  set args {}
+  foreach pin [lrange $pins 0 end-1] {
+    lappend args -through $pin
+  }
+  set ends [find_timing_paths -path_delay max {*}$args -to [lindex $pins end]]
+  if {![llength $ends]} {
+    puts "derated: mode $mode clock $clock has no path through the same pins without derates"
+    continue
+  }
+  write_points [lindex $ends 0] $work/${mode}_${clock}_plain.tsv
+  report_checks -path_delay max {*}$args -to [lindex $pins end] -format json > $work/${mode}_${clock}_plain.json
 }
-close $report
-puts [format "check: worst setup slack at SS %.1f ps, derate factors %.3f to %.3f" $worst \
-  [tcl::mathfunc::min {*}$factors] [tcl::mathfunc::max {*}$factors]]
+puts "derated: mode $mode, clocks [join $clocks {, }], [dict size $through] paths written to $work"

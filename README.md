@@ -70,6 +70,11 @@ Closed:
   GDS.
 - `make signoff` runs the own checks beside the whole sign-off run with `--record`, and `make views`
   builds and reads back the block's views.
+- The derated timing report (`make derated-timing`, own check `derated_timing`): the worst setup path at
+  SS of each clock (`core_clk`, `reg_clk`) in each mode (functional, shift), with every arc's delay
+  without and with the derates; it fails where a launch-side arc lacks the 6% aging on top of the
+  variation derate (runs/derated_timing_main_8.txt, runs/signoff_checks.rst). The clock-layer report is
+  the own check `clock_layers` (runs/tree_trunk.rst, runs/signoff_main_8.txt).
 - In main run 8 every check of the sign-off tool passes: setup, hold in every mode, data and clock
   slew, port skew, IR drop, DRC, LVS and routing among them. runs/closure.rst lists every class of miss
   with its attempts.
@@ -86,9 +91,6 @@ Open:
   found.
 - `make signoff` from an empty build folder last ran for main run 7 (commit 2ebc784); main run 8
   rebuilt from the ECO stage on.
-- The derated timing report (`scripts/report_derated_timing.tcl`, own check `derated_timing`) gives the
-  derate factor per endpoint of the 20 worst functional paths at SS, not on each cell arc and not one
-  path per clock and mode.
 - `write_timing_model` ignores the SDC's derates, so the SS Liberty view has no aging derate
   (doc/integration.rst, Views).
 - Two mutants survive, and no port shows either in RTL simulation: an inverted clock at one table gate,
@@ -113,6 +115,7 @@ You need the tools of this machine: Verilator, Icarus Verilog, Yosys (with
 | `make eco` | the post-route slew ECO on the routed database (`flow/eco.tcl`): drivers of data pins over 66 ps at SS go to a faster threshold voltage, or one size up with a new route of their nets |
 | `make final` | the clock tree with the scan chains, routing, the slew ECO, fill, extraction and GDS, with the timing reports |
 | `make signoff` | everything to GDS, the own checks of the final layout (`make signoff-checks`, each run whatever the others give), then the whole sign-off run with `--record`, and a table of every check; it fails if an own check fails outside `signoff/pending` or the run is neither PASS nor OPEN |
+| `make derated-timing` | the derated setup report at SS in `build/batch_splitter/reports/derated_setup_ss.rpt`: the worst path of each clock and mode with the derate on each arc |
 | `make views` | the block's views for the SoC in `build/batch_splitter/views/` (GDS, LEF abstract, netlist with and without supplies, Liberty at SS, TT and FF, SPEF, the SDC of each mode), each read back in a fresh session |
 | `make coverage` | line and branch coverage of the RTL by the bench, at least 90% of each |
 | `make picture`, `make pictures` | the placed layout, and the final layout with its clock tree |
