@@ -335,6 +335,13 @@ clock-to-output arc keeps only its late table, which makes output hold read
 from the models optimistic by up to 180 ps at SS. Time hold into and out of
 the block flat, with the netlist and SPEF, or add the derates at the top.
 
+``make derated-timing`` (also run by ``make signoff``) writes the derated
+setup report at SS: the worst path of each clock (``core_clk``, ``reg_clk``)
+in each mode, with every arc's delay without and with the derates, so that the
+aging derate can be seen on each cell arc. The layout's clock-layer report is
+the own check ``clock_layers``. Excerpts of both from main run 8 are in
+runs/derated_timing_main_8.txt and runs/signoff_main_8.txt.
+
 Open items
 ----------
 

@@ -105,6 +105,27 @@ layout and SS parasitics, with the functional SDC: ``place41647/A`` 67.6 ps
 the ECO left it), then ``wire55901/A`` 65.9 ps; the two pins of main run 7 read
 64.7 ps (``place54291/A``) and 52.0 ps (``wire55658/A``).
 
+Sign-off again at commit 7932e90
+--------------------------------
+
+Commit 7932e90 replaced the derated timing report (``make derated-timing``,
+runs/derated_timing_main_8.txt) and changed no flow input, so ``make
+signoff`` on the same build rebuilt no stage and ran the own checks and the
+whole sign-off run with ``--record`` again; ``signoff run
+signoff/batch_splitter.toml --release`` ran after it on the same build.
+
+.. code-block:: text
+
+   summary: derated_timing   own       passed         101
+   summary: clock_layers     own       open             4
+   SIGNOFF PASS batch_splitter: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   summary: passed: no own check failed outside signoff/pending, and the sign-off run passed or is open
+   (--release) PASS  record       22 of 22 items passed, 0 s
+   (--release) SIGNOFF PASS batch_splitter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The recorded figures in ``runs/signoff.csv`` came out equal to those of the
+run at 59a0434, so the file did not change.
+
 Not checked
 -----------
 

@@ -124,6 +124,36 @@ own (its buffers placed by script, the leaf nets left to the tree builder with
 ``clock_tree_synthesis -clk_nets``), not a setting of the tree builder, and it
 was not built.
 
+Where the wire below M6 lies (main run 8)
+-----------------------------------------
+
+``scripts/report_clock_trunk.py`` on main run 8's final DEF (the same trunk as
+main run 7's; the ECO touched no clock net), with its tree walk brought in line
+with the corrected check, sorts the trunk nets by their wire below M6 for each
+pin:
+
+.. code-block:: text
+
+   report: 1008 trunk nets and 1213 leaf nets under core_clk
+   report: trunk wire 9923 um, 79.2% on M6 and M7 (M2:342 M3:511 M4:537 M5:670 M6:3778 M7:4086)
+       a pin um   nets   pins  below M6 um   M6/M7 um
+      0.0 to 0.3     276    787        161.6     2724.2
+      0.3 to 0.6     376   1090        476.8     3468.9
+      0.6 to 1.0     223    619        472.5      885.8
+      1.0 to 2.0      87    267        357.8      395.4
+      2.0 to inf      46    160        590.5      389.5
+   report: 393 trunk nets under 5 um, 849 pins, 869.2 um, 514.3 um of it below M6
+
+The 133 nets over 1 um a pin hold 948 um below M6, the global router's lowered
+runs among them. Even the 652 nets under 0.6 um a pin carry 0.34 um below M6
+a pin, so with every lowered run lifted to M6 and M7 the 2,923 pins would
+still leave about 1,000 um below M6, some 10% of the trunk. Of the 393 nets
+under 5 um, 268 run from a clock gate's output to the one buffer under it
+(every gate output net of the trunk has two pins), and 114 are short nets of
+the tree's levels; taking all 393 out would leave 82.9%. Neither the router
+nor the gates' buffers alone can bring this tree to 95%; the pin count of the
+tree's levels (693 nets, 2,228 pins) decides it.
+
 Not checked
 -----------
 

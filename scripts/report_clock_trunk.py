@@ -60,9 +60,14 @@ def walk_tree(masters, nets, port):
             if instance == "PIN":
                 continue
             master = masters[instance]
+            # A net's driver is no load: a gate's output net that drives buffers is trunk
             if re.match(r"(BUF|INV|CKINV|HB)", master):
+                if pin == "Y":
+                    continue
                 queue.extend(other for other, _ in by_pin[instance] if other != name)
             elif re.match(r"ICG", master):
+                if pin == "GCLK":
+                    continue
                 leaf = True
                 queue.extend(other for other, other_pin in by_pin[instance] if other_pin == "GCLK")
             else:
@@ -142,6 +147,30 @@ def main():
     for name in trunk:
         uses[nets[name]["use"]] = uses.get(nets[name]["use"], 0) + 1
     print("report: trunk nets by use " + ", ".join(f"{use} {count}" for use, count in sorted(uses.items())))
+
+    # Where the trunk's wire below M6 lies: by the nets' wire below M6 for each pin, and in short nets
+    if total:
+        print("report: trunk wire below M6 by the net's wire below M6 a pin")
+        print(f"  {'a pin um':>10} {'nets':>6} {'pins':>6} {'below M6 um':>12} {'M6/M7 um':>10}")
+        bounds = [(0.0, 0.3), (0.3, 0.6), (0.6, 1.0), (1.0, 2.0), (2.0, float("inf"))]
+        for low, high in bounds:
+            count = pins = below = upper = 0
+            for name in trunk:
+                length = nets[name]["length"]
+                net_upper = sum(length.get(layer, 0) for layer in ("M6", "M7")) / dbu
+                net_below = sum(length.values()) / dbu - net_upper
+                net_pins = len(nets[name]["pins"])
+                if low <= net_below / net_pins < high:
+                    count += 1
+                    pins += net_pins
+                    below += net_below
+                    upper += net_upper
+            print(f"  {low:4.1f} to {high:<4.1f} {count:6d} {pins:6d} {below:12.1f} {upper:10.1f}")
+        short = [name for name in trunk if routed(name) < 5 * dbu]
+        short_below = sum(routed(name) - sum(nets[name]["length"].get(layer, 0) for layer in ("M6", "M7"))
+                          for name in short) / dbu
+        print(f"report: {len(short)} trunk nets under 5 um, {sum(len(nets[name]['pins']) for name in short)} pins, "
+              f"{sum(routed(name) for name in short) / dbu:.1f} um, {short_below:.1f} um of it below M6")
 
     # List the longest, routed and, where given, as guided
     top = trunk[:arguments.count]

@@ -22,7 +22,8 @@ unchanged by content since main run 7 ran from an empty build folder at commit 2
 the post-route slew ECO stage, the final stage, the views, the own checks and the whole sign-off run.
 Its recorded sign-off run (commit 59a0434, `runs/signoff.csv`, runs/signoff_main_8.txt) ended in
 SIGNOFF PASS: 28 checks passed, the rest not applicable. `signoff run signoff/batch_splitter.toml --release`
-on the same build passed too (29 checks, its record check comparing the figures). One own check, the clock
+on the same build passed too (29 checks, its record check comparing the figures). Both ran again at commit
+7932e90, which changed only the derated timing report, with the same verdicts and figures (runs/main_8.rst). One own check, the clock
 trunk on M6 and M7, misses the statement of work and stays in `signoff/pending`.
 
 | Target | Specification | Result | Run |
@@ -51,8 +52,8 @@ and no partition views are written.
 
 ## Status
 
-Release 1.0 is main run 8: the recorded sign-off run at commit 59a0434, with the flow of commit
-ba1d32e; `make signoff` rebuilds its layout and `make views` its views. Every check of the sign-off tool
+Release 1.0 is main run 8: the recorded sign-off runs at commits 59a0434 and 7932e90, with the flow of
+commit ba1d32e; `make signoff` rebuilds its layout and `make views` its views. Every check of the sign-off tool
 passes, but the block is not signed off against the whole statement of work: its clock trunk
 requirement (95% on M6 and M7) is not met and is listed in `signoff/pending`.
 
