@@ -313,9 +313,15 @@ now covers it.
 Surviving mutants
 -----------------
 
-The mutant check of the sign-off tool leaves two survivors. Neither changes
-any port in RTL simulation, so no bench test can catch them, and both stay
-listed as survivors.
+The mutant check of the sign-off tool left two survivors with the block's
+bench alone. Neither changes any port in RTL simulation, so no test of the
+ports can catch them. A second bench, ``tb/clock_gate_edge_tb.sv`` (an
+``[[extra_bench]]`` of the sign-off configuration), now catches the first:
+it runs the block's bench with a check, bound into every clock gate, that no
+gate's output is high 0.5 ns after a falling edge of ``core_clk`` unless
+``reg_clk`` is high. The sign-off tool counts an extra bench in its mutant
+and coverage checks but not at a release, so there mutant 11 stays a
+survivor, as does mutant 95 everywhere.
 
 Mutant 11 inverts the clock pin of the gate of reuse-table entry 5. The gate
 then opens while ``core_clk`` is high and pulses at the falling edge, so the
@@ -327,7 +333,17 @@ because a pass writes only entries at or above the open batch's vertex count
 (the write base), and S1 matches only entries below that count. From the
 rising edge on, the entry holds what it holds in the design. This is a timing
 fault, which halves the time of the path from S2 into the entry, and only
-static timing can see it.
+static timing or a check inside the block can see it. With the second bench,
+the sign-off tool's mutant check (``--only design,bench,mutants,coverage`` in
+a scratch copy of commit 7932e90 with the bench added) reported it caught by
+``clock_gate_edge_tb.test=workload``, and the bench's check stopped that run
+at 187 ns (``clock gate ...u_reuse_table.g_entry[5].u_gate.u_icg...: output
+high at 187000 while core_clk and reg_clk are low``, in a Verilator build of
+the same mutation made by hand). Without a mutation both runs of the second
+bench pass. A first version that read the entries' stored values by name
+failed to build in the mutant check, which simulates a flattened netlist in
+which those names are gone; the check on the gates' outputs reads only the
+kit's gate cells, which both netlists keep.
 
 Mutant 95 holds ``2'(triangle) >= pass_start`` at 1 for triangle 2 in
 ``triangle_in_pass`` of ``batch_close``. ``pass_start`` is reset to 0 and

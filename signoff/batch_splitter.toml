@@ -19,6 +19,14 @@ sdc = ["constraints/batch_splitter_func.sdc"]
 name = "shift"
 sdc = ["constraints/batch_splitter_shift.sdc"]
 
+# A second bench: the block's bench with a check that no clock gate's output is high while its clock
+# is low. A gate clocked on the falling edge loads its registers half a cycle early, which no port
+# shows where nothing reads them in that half cycle, as in the reuse table.
+[[extra_bench]]
+top = "clock_gate_edge_tb"
+files = ["tb/cluster_model.sv", "tb/index_source.sv", "tb/register_port.sv", "tb/batch_splitter_tb.sv", "tb/clock_gate_edge_tb.sv"]
+plusargs = ["+test=workload", "+test=random"]
+
 # Scan is added after synthesis
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
