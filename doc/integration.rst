@@ -358,7 +358,9 @@ Key                                    Figure
 The detailed router, reading the routed block back in the post-route slew ECO
 (``flow/eco.tcl``), reported 1,028 spacing violations on M1 to M3 on nets
 that the ECO did not touch, which the sign-off ``drc`` check does not find;
-runs/eco_3.rst counts them by layer. A top that reroutes inside the block
-would meet them too.
+runs/eco_3.rst counts them by layer. Each names a clock net that carries the
+tree builder's non-default rule of double spacing, and most lie between the
+base and the doubled spacing, so they break that rule and not the kit's. A
+top that reroutes inside the block would meet them too.
 
 The block meets the requirements in full only when the row is gone.

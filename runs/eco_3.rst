@@ -148,7 +148,8 @@ Main run 7's own route ended with no violations, and its GDS passed the
 sign-off ``drc`` and ``routing`` checks with these same wires, so the
 violations come from reading the routed wires back into the router, not from
 the layout. ECO run 2 (runs/eco_2.rst) met the same count, 1,081 on a
-five-cell change to main run 6. Why the router reads them so was not found.
+five-cell change to main run 6. Why the router reads them so was not found
+then; see What the router reads back below.
 The stage therefore stops the router early, and fails if any violation in
 its report names a net of a resized cell or lies within 1 um of the box of
 that net's pins; the sign-off ``drc``, ``routing`` and LVS checks judge the
@@ -165,3 +166,24 @@ runs again, since any change to the script reruns the stage.
    eco: 1028 router violations after the first pass, 0 on or beside the 2 rerouted nets
    [INFO ANT-0002] Found 0 net violations.
    eco: done in 55 min
+
+What the router reads back
+--------------------------
+
+Read later against main run 7's detailed route database (``5_2_route.odb``,
+before fill), the ECO stage's router report of main run 8
+(``eco_route_drc.rpt``) shows a common cause. Every one of the 1,028
+violations names a clock net that carries one of the tree builder's
+non-default rules (586 clock nets carry one, ``CTS_NDR_0`` to ``CTS_NDR_277``),
+and 829 of them pair that net with VDD or VSS. Each rule doubles the spacing:
+36 nm on M1 to M3 against the base 18 nm, 48 nm on M4 and M5, 64 nm on M6 and
+M7. The narrow side of the reported box is 18 to 35 nm in 921 of the 1,028,
+within the base rule and under the doubled one. So the router, reading the
+clock wires back, holds their pin stubs next to the rails to the rule's
+spacing, which its own route had not flagged; the sign-off deck checks the
+base rules and passes the layout. The boxes under 18 nm (107) were not told
+apart from parallel runs, whose box is the run's length.
+
+Taking the rule off the clock nets that the ECO does not touch, before its
+route, might let the router run to the end; that was not tried, since it
+changes the stage and so reruns it.

@@ -132,6 +132,8 @@ Not checked
 No stage before the ECO ran in this run: the routed database is main run
 7's, and ``make signoff`` from an empty build folder was last run for main run
 7 (commit 2ebc784). The detailed router's 1,028 violations on reading the
-routed wires back (runs/eco_3.rst) were not traced to a cause; the sign-off
+routed wires back were not traced to a cause in this run; a later reading of
+its router report found that each names a clock net with the tree builder's
+double-spacing rule (runs/eco_3.rst, What the router reads back). The sign-off
 ``drc``, ``routing`` and LVS checks passed on the layout. The ECO route ran
 two router passes, not the one that ``flow/eco.tcl``'s comment names.

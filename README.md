@@ -88,8 +88,10 @@ Open:
   as leaf nets and read 81.8%.
 - The detailed router reads main run 7's routed wires back with 1,028 spacing violations on nets that
   the ECO did not touch, which the sign-off deck does not find; the ECO stage therefore stops the router
-  after two passes and fails only on a violation at a rerouted net (runs/eco_3.rst). The cause was not
-  found.
+  after two passes and fails only on a violation at a rerouted net. Every one of them names a clock net
+  with the tree builder's double-spacing rule, and most lie between the base and the doubled spacing,
+  so the router holds the clock wires it reads back to that rule where its own route had not; taking
+  the rule off untouched nets before the ECO route was not tried (runs/eco_3.rst).
 - `make signoff` from an empty build folder last ran for main run 7 (commit 2ebc784); main run 8
   rebuilt from the ECO stage on.
 - `write_timing_model` ignores the SDC's derates, so the SS Liberty view has no aging derate
