@@ -324,6 +324,17 @@ SRAMs.
      - 0 (sign-off ``drc``); the ECO's router read 1,028 on untouched nets
      - as main-7 but seven cells
      - ``main_8.rst``
+   * - main-9
+     - ``make final`` from an empty build folder in a fresh clone (commit
+       7932e90, flow of ba1d32e), then ``make signoff`` at d949609: main-8's
+       layout rebuilt byte for byte (``scripts/compare_builds.py``)
+     - 0.0 (worst slack +11.6)
+     - 0.0
+     - +5.5 / 0
+     - as main-7
+     - 0 (sign-off ``drc``)
+     - as main-8
+     - ``main_9.rst``
 
 place-1 was repeated with the same results (``place_1.rst``). Between place-0
 and place-1 only the functional SDC changed: its false paths

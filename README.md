@@ -10,21 +10,21 @@ enables. The block is built on ASAP7 at 850 MHz for an automotive mission
 profile, so it closes with end-of-life aging and tightened slew on top of the
 kit.
 
-![Routed block, main run 7 (main run 8 differs in seven cells and two nets)](runs/main_7_layout.png)
+![Routed block, main run 7 (main runs 8 and 9 differ from it in seven cells and two nets)](runs/main_7_layout.png)
 
 ## Targets and results
 
 The RTL was frozen at commit 00df6f3 (doc/plan.rst, RTL freeze). Two RTL changes followed, each for a
 reason that a run reported: the ring buffer of the cluster queue outputs (main run 4) and one reset
-stage for each cluster valid output (main run 5). The figures come from main run 8 (runs/main_8.rst):
-`make signoff` at commit ba1d32e on main run 7's build, whose stages up to the detailed route are
-unchanged by content since main run 7 ran from an empty build folder at commit 2ebc784. Main run 8 ran
-the post-route slew ECO stage, the final stage, the views, the own checks and the whole sign-off run.
-Its recorded sign-off run (commit 59a0434, `runs/signoff.csv`, runs/signoff_main_8.txt) ended in
-SIGNOFF PASS: 28 checks passed, the rest not applicable. `signoff run signoff/batch_splitter.toml --release`
-on the same build passed too (29 checks, its record check comparing the figures). Both ran again at commit
-7932e90, which changed only the derated timing report, with the same verdicts and figures (runs/main_8.rst). One own check, the clock
-trunk on M6 and M7, misses the statement of work and stays in `signoff/pending`.
+stage for each cluster valid output (main run 5). The figures come from main run 9 (runs/main_9.rst):
+make ran the flow from an empty build folder in a fresh clone at commit 7932e90 (the flow inputs of
+commit ba1d32e) and rebuilt main run 8's layout byte for byte (`scripts/compare_builds.py`: every stage's
+database, the netlist and the DEF identical, the SPEF and GDS but for their dates). `make signoff` then
+ran on that build at commit d949609, which changed no flow input, and its recorded sign-off run ended in
+SIGNOFF PASS: 27 checks passed, the rest not applicable (the `lock` check applies only in the project's own checkout). `signoff run signoff/batch_splitter.toml --release` on the same build passed
+too (28 checks, its record check comparing the figures). Main run 8 (runs/main_8.rst) had made the same layout from main run 7's routed
+database with the post-route slew ECO, and passed the same way at commits 59a0434 and 7932e90. One own
+check, the clock trunk on M6 and M7, misses the statement of work and stays in `signoff/pending`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -32,28 +32,28 @@ trunk on M6 and M7, misses the statement of work and stays in `signoff/pending`.
 | Cycles a vertex-bound batch (four clusters) | at most 16 | 12.00 (batches of 24 vertices) | bench `test=workload` |
 | First word after the closing beat | at most 10 cycles | 7 | bench `test=latency` |
 | One cluster, triangle- and vertex-bound | 33 and 24 cycles (interface specification, Rates) | 33 and 24 | bench `test=clusters` |
-| Bench runs | all pass | 16 of 16 bench items and 24 of 24 gate-level items | sign-off run of main run 8 |
-| Mutants, coverage | 85% and 70% caught; 90% of lines and branches | mutants and coverage passed (survivors in Status) | sign-off run of main run 8 |
-| Standard cells | about 47,000 | 55,957 in the sign-off size check; breakdown by unit in doc/plan.rst, Planned size | main run 8 |
-| Starting utilization and outline | 48% at about 1.2:1, die at most 30,970 um2 | die 192.414 x 160.949 um (30,969 um2), core 29,496 um2 | main run 8 |
-| Setup at SS, aging derate | WNS 0 | +11.6 ps | main run 8, sign-off |
-| Hold, every mode, FF to SS | 0 | +5.5 ps | main run 8, sign-off |
-| Port skew | within 58.8 ps of the mean | passed at every corner | main run 8, sign-off |
-| Clock slew | 45 ps | 36.4 ps worst at SS, 30.1 at TT, 27.7 at FF | main run 8, own check and sign-off |
-| Data slew | 70 ps | 67.6 ps worst at SS, no pin over (main run 7: 72.4 ps, 2 pins over) | main run 8, sign-off, and a session on its SS parasitics |
-| Clock trunk on M6 and M7 | 95% | 79.2% of 9,923 um (1,008 trunk nets) | main run 8, own check |
-| SLVT share | at most 25% | 10.0% (7,460 of 74,506 logic cells) | main run 8, own check |
-| Static IR drop | 2% a rail | passed on VDD and VSS | main run 8, sign-off |
-| Power at TT, workload activity | (reported) | 55.8 mW | main run 8, sign-off |
-| DRC, LVS, routing, equivalence, RTL match, crossings | clean | passed | main run 8, sign-off |
+| Bench runs | all pass | 16 of 16 bench items and 24 of 24 gate-level items | sign-off run of main run 9 |
+| Mutants, coverage | 85% and 70% caught; 90% of lines and branches | mutants and coverage passed (survivors in Status) | sign-off run of main run 9 |
+| Standard cells | about 47,000 | 55,957 in the sign-off size check; breakdown by unit in doc/plan.rst, Planned size | main run 9 |
+| Starting utilization and outline | 48% at about 1.2:1, die at most 30,970 um2 | die 192.414 x 160.949 um (30,969 um2), core 29,496 um2 | main run 9 |
+| Setup at SS, aging derate | WNS 0 | +11.6 ps | main run 9, sign-off |
+| Hold, every mode, FF to SS | 0 | +5.5 ps | main run 9, sign-off |
+| Port skew | within 58.8 ps of the mean | passed at every corner | main run 9, sign-off |
+| Clock slew | 45 ps | 36.4 ps worst at SS, 30.1 at TT, 27.7 at FF | main run 9, own check and sign-off |
+| Data slew | 70 ps | 67.6 ps worst at SS, no pin over (main run 7: 72.4 ps, 2 pins over) | main run 9, sign-off, and a session on its SS parasitics |
+| Clock trunk on M6 and M7 | 95% | 79.2% of 9,923 um (1,008 trunk nets) | main run 9, own check |
+| SLVT share | at most 25% | 10.0% (7,460 of 74,506 logic cells) | main run 9, own check |
+| Static IR drop | 2% a rail | passed on VDD and VSS | main run 9, sign-off |
+| Power at TT, workload activity | (reported) | 55.8 mW | main run 9, sign-off |
+| DRC, LVS, routing, equivalence, RTL match, crossings | clean | passed | main run 9, sign-off |
 
 This block is one level, so the sign-off tool's flat timing across a hierarchy has nothing to judge,
 and no partition views are written.
 
 ## Status
 
-Release 1.0 is main run 8: the recorded sign-off runs at commits 59a0434 and 7932e90, with the flow of
-commit ba1d32e; `make signoff` rebuilds its layout and `make views` its views. Every check of the sign-off tool
+Release 1.0 is main run 9: the layout that make builds from an empty build folder with the flow of
+commit ba1d32e (unchanged to this commit), signed off by the recorded sign-off run at commit d949609; `make signoff` rebuilds its layout and `make views` its views. Every check of the sign-off tool
 passes, but the block is not signed off against the whole statement of work: its clock trunk
 requirement (95% on M6 and M7) is not met and is listed in `signoff/pending`.
 
@@ -70,13 +70,14 @@ Closed:
   route's timing repair, detailed route, a post-route slew ECO (`flow/eco.tcl`), fill, extraction and
   GDS.
 - `make signoff` runs the own checks beside the whole sign-off run with `--record`, and `make views`
-  builds and reads back the block's views.
+  builds and reads back the block's views. From an empty build folder, make rebuilds the released layout
+  byte for byte (main run 9, `scripts/compare_builds.py`).
 - The derated timing report (`make derated-timing`, own check `derated_timing`): the worst setup path at
   SS of each clock (`core_clk`, `reg_clk`) in each mode (functional, shift), with every arc's delay
   without and with the derates; it fails where a launch-side arc lacks the 6% aging on top of the
   variation derate (runs/derated_timing_main_8.txt, runs/signoff_checks.rst). The clock-layer report is
   the own check `clock_layers` (runs/tree_trunk.rst, runs/signoff_main_8.txt).
-- In main run 8 every check of the sign-off tool passes: setup, hold in every mode, data and clock
+- In main runs 8 and 9 every check of the sign-off tool passes: setup, hold in every mode, data and clock
   slew, port skew, IR drop, DRC, LVS and routing among them. runs/closure.rst lists every class of miss
   with its attempts.
 
@@ -92,8 +93,6 @@ Open:
   with the tree builder's double-spacing rule, and most lie between the base and the doubled spacing,
   so the router holds the clock wires it reads back to that rule where its own route had not; taking
   the rule off untouched nets before the ECO route was not tried (runs/eco_3.rst).
-- `make signoff` from an empty build folder last ran for main run 7 (commit 2ebc784); main run 8
-  rebuilt from the ECO stage on.
 - `write_timing_model` ignores the SDC's derates, so the SS Liberty view has no aging derate
   (doc/integration.rst, Views).
 - One mutant survives: a term that the pass start can never make false (Design review, Surviving
