@@ -3,9 +3,9 @@
 source $::env(FLOW_DIR)/setup.tcl
 
 # The index port is on the west edge and the cluster ports on the east edge, both on M4. The register
-# port, reg_clk, resets and scan ports are on the south edge on M5, west of the SRAM columns and their
-# 12 um channel, and core_clk is on the north edge. Pins are spread evenly over their span, on the
-# layer's tracks, in bit order.
+# port, both clocks, resets and scan ports are on the south edge on M5, west of the SRAM columns, with
+# core_clk alone in the 12 um channel at their west face. Pins are spread evenly over their span, on
+# the layer's tracks, in bit order.
 
 # Place a list of pins evenly along a span of one edge, on the M4 or M5 tracks
 proc spread_pins {names side from to} {
@@ -93,10 +93,10 @@ set south_pins [concat \
   [ports_matching {reg_rdata*}]]
 spread_pins $south_pins south [expr {$core_left + 2}] [expr {$sram_left - 12 - 2}]
 
-# Enter the core clock above the centre of its loads
-# The clock pins of the placed design centre near x = 98 um, y = 81 um. From the south edge there the
-# pin would sit under the SRAM column of cluster 0, so it enters from the north edge, over the logic.
-spread_pins [ports_matching {core_clk}] north 96 100
+# Enter the core clock in the channel west of the SRAM columns
+# The clock sinks centre near x = 98 um, y = 81 um, over cluster 0's column. The channel's foot is the
+# nearest point of the south edge that no SRAM covers, and the tree's feeder runs north from it on M7.
+spread_pins [ports_matching {core_clk}] south [expr {$sram_left - 8}] [expr {$sram_left - 4}]
 
 # Check that every port has a place
 set unplaced {}

@@ -119,8 +119,6 @@ foreach term [$block getBTerms] {
     set want_side west
   } elseif {[string match cluster* $name]} {
     set want_side east
-  } elseif {$name eq "core_clk"} {
-    set want_side north
   } else {
     set want_side south
   }
