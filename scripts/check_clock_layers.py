@@ -4,39 +4,76 @@
 import re
 import sys
 
-TRUNK_LAYERS = ("M6", "M7")
+UPPER_LAYERS = ("M6", "M7")
 LEAST_SHARE = 95.0
+LISTED_NETS = 20
+
+# Name the tree cell kinds
+TREE_BUFFERS = re.compile(r"(BUF|INV|CKINV|HB)")
+CLOCK_GATES = re.compile(r"ICG")
+REGISTERS = re.compile(r"(SDFH|DFF|DHL|DLL)")
+SRAMS = re.compile(r"fakeram_256x64$")
+
+
+class CheckError(Exception):
+    pass
 
 
 def read_def(path):
-    """Return the components' masters, and each net's pins, use and wire length by layer."""
-    masters = {}
-    nets = {}
-    section = None
-    with open(path) as source:
-        text = source.read()
+    """Return the distance units, the components' masters, and each net's pins, use and wire length by layer."""
+    try:
+        with open(path) as source:
+            text = source.read()
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error.strerror}")
+
     # Make each END line a statement of its own, since it carries no semicolon
     text = re.sub(r"\bEND\s+(\w+)", r"; END \1 ;", text)
+
+    units = None
+    masters = {}
+    nets = {}
+    declared = {}
+    section = None
     for statement in text.split(";"):
         words = statement.split()
         if not words:
             continue
-        if words[0] == "COMPONENTS":
-            section = "components"
-            words = words[2:]
-        elif words[0] == "NETS":
-            section = "nets"
-            words = words[2:]
-        elif words[0] == "END" and len(words) > 1 and words[1] in ("COMPONENTS", "NETS"):
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            if len(words) != 4 or not words[3].isdigit():
+                raise CheckError(f"cannot read the units of {path}: {' '.join(words)}")
+            units = int(words[3])
+            continue
+        if words[0] in ("COMPONENTS", "NETS") and len(words) == 2:
+            section = words[0]
+            declared[section] = int(words[1]) if words[1].isdigit() else -1
+            continue
+        if words[0] == "END" and len(words) == 2 and words[1] in ("COMPONENTS", "NETS"):
             section = None
             continue
-        if section == "components" and words and words[0] == "-":
+        if section is None:
+            continue
+        if words[0] != "-" or len(words) < (3 if section == "COMPONENTS" else 2):
+            raise CheckError(f"cannot read this {section} statement of {path}: {' '.join(words[:8])}")
+        if section == "COMPONENTS":
             masters[words[1]] = words[2]
-        elif section == "nets" and words and words[0] == "-":
-            current = {"pins": [], "use": "SIGNAL", "length": {}}
-            nets[words[1]] = current
-            parse_net(words[2:], current)
-    return masters, nets
+        else:
+            net = {"pins": [], "use": "SIGNAL", "length": {}}
+            nets[words[1]] = net
+            try:
+                parse_net(words[2:], net)
+            except (ValueError, IndexError) as error:
+                raise CheckError(f"cannot read the net {words[1]} in {path}: {error}")
+
+    # Hold the file to its own header and counts
+    if not units:
+        raise CheckError(f"{path} gives no UNITS DISTANCE MICRONS")
+    for section, found in (("COMPONENTS", masters), ("NETS", nets)):
+        if section not in declared:
+            raise CheckError(f"{path} has no {section} section")
+        if declared[section] != len(found):
+            raise CheckError(f"{path} declares {declared[section]} {section} and {len(found)} were read")
+    return units, masters, nets
 
 
 def parse_net(words, net):
@@ -47,6 +84,8 @@ def parse_net(words, net):
     while index < len(words):
         word = words[index]
         if word == "(" and layer is None:
+            if words[index + 3] != ")":
+                raise ValueError(f"pin {' '.join(words[index:index + 4])} has no closing bracket")
             net["pins"].append((words[index + 1], words[index + 2]))
             index += 4
             continue
@@ -56,6 +95,8 @@ def parse_net(words, net):
             continue
         if word in ("ROUTED", "NEW", "FIXED", "COVER"):
             layer = words[index + 1]
+            if not re.fullmatch(r"M\d+", layer):
+                raise ValueError(f"wire on the layer {layer}, which is no metal layer")
             last = None
             index += 2
             continue
@@ -71,6 +112,8 @@ def parse_net(words, net):
             end = index + 3
             while words[end] != ")":
                 end += 1
+            if last is None and "*" in (x_word, y_word):
+                raise ValueError("a wire starts at a point with *")
             x = last[0] if x_word == "*" else int(x_word)
             y = last[1] if y_word == "*" else int(y_word)
             if last is not None:
@@ -81,29 +124,25 @@ def parse_net(words, net):
         index += 1
 
 
-def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: check_clock_layers.py DEF CLOCK_PORT REPORT")
-    def_path, port, report_path = sys.argv[1:]
-    masters, nets = read_def(def_path)
-    print(f"check: clock layers of {port} in {def_path}")
-
-    # Walk the tree from the clock port through buffers, inverters and clock gates
-    # A net whose loads reach any other cell (a flop, a clock gate or an SRAM) is a leaf net, and
-    # the nets whose loads are all buffers or inverters form the trunk above the leaf level. The
-    # net's driver (Y of a buffer or inverter, GCLK of a gate) is no load: a gate's output net that
-    # drives buffers is trunk. Until main run 7 the check took the driving gate for a load, and so
-    # counted 268 such nets as leaf nets.
-    by_pin = {}
+def walk_tree(masters, nets, port):
+    """Split the nets under a clock port into trunk nets and leaf nets."""
+    by_instance = {}
     for name, net in nets.items():
-        for pin in net["pins"]:
-            by_pin.setdefault(pin[0], []).append((name, pin[1]))
+        for instance, pin in net["pins"]:
+            by_instance.setdefault(instance, []).append((name, pin))
+
     start = [name for name, net in nets.items() if ("PIN", port) in net["pins"]]
     if not start:
-        sys.exit(f"check: FAILED, no net reaches the port {port}")
-    seen = set()
+        raise CheckError(f"no net reaches the port {port}")
+
+    # Walk from the port through buffers, inverters and clock gates
+    # A net is a leaf net when it reaches a register or SRAM clock pin itself. A net that drives only
+    # buffers, inverters and clock gates is trunk, whatever drives it. The driver of a net (Y of a
+    # buffer, GCLK of a gate) is no load. Any other cell or pin on a tree net stops the check, since
+    # it cannot be placed on either side without knowing what it is.
     trunk = []
     leaves = []
+    seen = set()
     queue = list(start)
     while queue:
         name = queue.pop()
@@ -113,49 +152,129 @@ def main():
         leaf = False
         for instance, pin in nets[name]["pins"]:
             if instance == "PIN":
+                if pin != port:
+                    raise CheckError(f"the {port} tree net {name} reaches the port {pin}")
                 continue
+            if instance not in masters:
+                raise CheckError(f"the net {name} names {instance}, which is not among the components")
             master = masters[instance]
-            if re.match(r"(BUF|INV|CKINV|HB)", master):
-                if pin == "Y":
-                    continue
-                queue.extend(other for other, _ in by_pin[instance] if other != name)
-            elif re.match(r"ICG", master):
-                if pin == "GCLK":
-                    continue
+            if TREE_BUFFERS.match(master) and pin in ("A", "Y"):
+                if pin == "A":
+                    queue.extend(other for other, other_pin in by_instance[instance] if other_pin == "Y")
+            elif CLOCK_GATES.match(master) and pin in ("CLK", "GCLK"):
+                if pin == "CLK":
+                    queue.extend(other for other, other_pin in by_instance[instance] if other_pin == "GCLK")
+            elif (REGISTERS.match(master) and pin == "CLK") or (SRAMS.match(master) and pin == "clk"):
                 leaf = True
-                queue.extend(other for other, other_pin in by_pin[instance] if other_pin == "GCLK")
             else:
-                leaf = True
+                raise CheckError(f"the {port} tree net {name} reaches {instance}/{pin}, a {master},"
+                                 " which is no buffer, inverter, clock gate, register or SRAM clock pin")
         (leaves if leaf else trunk).append(name)
+    return trunk, leaves
 
-    # Sum the routed length by layer
-    def lengths(names):
-        total = {}
-        for name in names:
-            for layer, length in nets[name]["length"].items():
-                total[layer] = total.get(layer, 0) + length
-        return total
 
-    trunk_length = lengths(trunk)
-    leaf_length = lengths(leaves)
-    units = 1000.0
-    trunk_total = sum(trunk_length.values())
-    upper = sum(trunk_length.get(layer, 0) for layer in TRUNK_LAYERS)
-    share = 100.0 * upper / trunk_total if trunk_total else 0.0
+def layer_order(layer):
+    return int(layer[1:])
+
+
+def sum_layers(nets, names):
+    total = {}
+    for name in names:
+        for layer, length in nets[name]["length"].items():
+            total[layer] = total.get(layer, 0) + length
+    return total
+
+
+def upper_length(length):
+    return sum(length.get(layer, 0) for layer in UPPER_LAYERS)
+
+
+def below_m6(length):
+    return sum(value for layer, value in length.items() if layer_order(layer) < 6)
+
+
+def share_text(length, units):
+    total = sum(length.values())
+    share = 100.0 * upper_length(length) / total if total else 0.0
+    return share, f"{share:.1f}% of {total / units:.1f} um on {' and '.join(UPPER_LAYERS)}"
+
+
+def layer_table(trunk_length, leaf_length, units):
+    lines = [f"  {'Layer':8}{'Trunk um':>12}{'Leaf um':>12}"]
+    for layer in sorted(set(trunk_length) | set(leaf_length), key=layer_order):
+        lines.append(f"  {layer:8}{trunk_length.get(layer, 0) / units:12.1f}{leaf_length.get(layer, 0) / units:12.1f}")
+    lines.append(f"  {'Total':8}{sum(trunk_length.values()) / units:12.1f}{sum(leaf_length.values()) / units:12.1f}")
+    return lines
+
+
+def measure(def_path, ports):
+    """Return the report lines, the message printed at the end, and whether the trunk passes."""
+    print(f"check: reading {def_path}", flush=True)
+    units, masters, nets = read_def(def_path)
+    print(f"check: {len(masters)} components and {len(nets)} nets read", flush=True)
+
+    # Measure each clock
+    lines = []
+    all_trunk = []
+    all_leaves = []
+    clock_of = {}
+    for port in ports:
+        trunk, leaves = walk_tree(masters, nets, port)
+        trunk_length = sum_layers(nets, trunk)
+        if not sum(trunk_length.values()):
+            raise CheckError(f"{port} has {len(trunk)} trunk nets and no routed trunk wire")
+        _, text = share_text(trunk_length, units)
+        print(f"check: {port}: {len(trunk)} trunk nets, {len(leaves)} leaf nets, trunk {text}", flush=True)
+        lines.append(f"Clock {port}: {len(trunk)} trunk nets, {len(leaves)} leaf nets")
+        lines.extend(layer_table(trunk_length, sum_layers(nets, leaves), units))
+        lines.append(f"  Trunk: {text}")
+        lines.append("")
+        all_trunk.extend(trunk)
+        all_leaves.extend(leaves)
+        clock_of.update((name, port) for name in trunk)
+
+    # Judge all clocks together
+    trunk_length = sum_layers(nets, all_trunk)
+    share, text = share_text(trunk_length, units)
+    passed = share >= LEAST_SHARE
+    verdict = "passed" if passed else "FAILED"
+    lines.append(f"All clocks ({' '.join(ports)}): {len(all_trunk)} trunk nets, {len(all_leaves)} leaf nets")
+    lines.extend(layer_table(trunk_length, sum_layers(nets, all_leaves), units))
+    lines.append(f"  Trunk: {text}, at least {LEAST_SHARE:.0f}% wanted: {verdict}")
+    lines.append("")
+
+    # Rank trunk nets below M6
+    ranked = sorted(all_trunk, key=lambda name: (-below_m6(nets[name]["length"]), name))[:LISTED_NETS]
+    lines.append(f"Trunk nets with the most wire below M6, {len(ranked)} of {len(all_trunk)}")
+    lines.append(f"  {'Net':40} {'Clock':10} {'Pins':>5} {'Total um':>10} {'Below M6 um':>12}")
+    for name in ranked:
+        length = nets[name]["length"]
+        lines.append(f"  {name:40} {clock_of[name]:10} {len(nets[name]['pins']):5d}"
+                     f" {sum(length.values()) / units:10.1f} {below_m6(length) / units:12.1f}")
+    return lines, f"all clocks, trunk {text}", passed
+
+
+def main():
+    if len(sys.argv) < 4:
+        sys.exit("usage: check_clock_layers.py DEF REPORT CLOCK_PORT [CLOCK_PORT ...]")
+    def_path, report_path = sys.argv[1:3]
+    ports = sys.argv[3:]
+    if len(set(ports)) != len(ports):
+        sys.exit("check: clock layers FAILED, a clock port is named twice")
+
+    # Write a failure into the report too, so that no figures of an earlier run stand there
+    try:
+        lines, summary, passed = measure(def_path, ports)
+    except CheckError as error:
+        with open(report_path, "w") as report:
+            report.write(f"Clock layer check FAILED: {error}\n")
+        sys.exit(f"check: clock layers FAILED, {error}")
 
     with open(report_path, "w") as report:
-        report.write(f"Clock layers of {port}: {len(trunk)} trunk nets, {len(leaves)} leaf nets\n\n")
-        report.write(f"{'Layer':8}{'Trunk um':>12}{'Leaf um':>12}\n")
-        for layer in sorted(set(trunk_length) | set(leaf_length), key=lambda name: (len(name), name)):
-            report.write(f"{layer:8}{trunk_length.get(layer, 0) / units:12.1f}{leaf_length.get(layer, 0) / units:12.1f}\n")
-        report.write(f"\nTrunk on {' and '.join(TRUNK_LAYERS)}: {share:.1f}% of {trunk_total / units:.1f} um"
-                     f" (at least {LEAST_SHARE:.0f}%)\n")
-    print(f"check: {len(trunk)} trunk nets, {trunk_total / units:.1f} um, {share:.1f}% on {' and '.join(TRUNK_LAYERS)}")
-
-    if not trunk or trunk_total == 0:
-        sys.exit("check: clock layers FAILED, the trunk has no routed wire")
-    if share < LEAST_SHARE:
-        sys.exit(f"check: clock layers FAILED, {share:.1f}% of the trunk on {' and '.join(TRUNK_LAYERS)}")
+        report.write("\n".join(lines) + "\n")
+    print(f"check: {summary}, report in {report_path}")
+    if not passed:
+        sys.exit(f"check: clock layers FAILED, under {LEAST_SHARE:.0f}%")
     print("check: clock layers passed")
 
 

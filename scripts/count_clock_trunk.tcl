@@ -1,80 +1,123 @@
-# Clock trunk count of a database
+# Clock trunk count
 
-# Walk core_clk from its port through buffers, inverters and clock gates, and count the trunk:
-# the nets whose loads are all buffers or inverters, as scripts/check_clock_layers.py counts them
-# on the routed DEF. A net's driver is no load, and a net with a register, SRAM or clock gate among
-# its loads is a leaf net. Reports the trunk's nets, pins and half-perimeter wirelength, which the
-# layer check cannot give before the route.
-# Usage: CHECK_ODB=<database> openroad -no_init -exit scripts/count_clock_trunk.tcl
+if {![info exists ::env(CHECK_ODB)]} {
+  puts "count: FAILED, set CHECK_ODB to the database, and CHECK_CLOCKS to the clock ports unless core_clk reg_clk"
+  exit 1
+}
+set clocks {core_clk reg_clk}
+if {[info exists ::env(CHECK_CLOCKS)]} {
+  set clocks $::env(CHECK_CLOCKS)
+}
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
-set port [$block findBTerm core_clk]
-if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-  puts "count: FAILED, no net on the core_clk port"
-  exit 1
-}
-set queue [list [$port getNet]]
-set seen {}
-set trunk_nets 0
-set trunk_pins 0
-set trunk_hpwl 0
-set leaf_nets 0
-while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  if {[dict exists $seen [$net getName]]} {
-    continue
+set units [$block getDbUnitsPerMicron]
+
+# Return the nets on the named output pin of an instance
+proc output_nets {inst pin} {
+  set found {}
+  set iterm [$inst findITerm $pin]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    lappend found [$iterm getNet]
   }
-  dict set seen [$net getName] 1
-  set leaf 0
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      puts "count: FAILED, [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no pin shape"
-      exit 1
-    }
-    lappend xs $x
-    lappend ys $y
-    if {[$iterm isOutputSignal]} {
+  return $found
+}
+
+# Split one clock's tree into trunk and leaf nets, as scripts/check_clock_layers.py does on the DEF
+# A net that reaches a register or SRAM clock pin itself is a leaf net. Every other net from the port
+# through buffers, inverters and clock gates is trunk. An unknown cell or pin on a tree net stops the
+# count rather than being guessed to either side.
+proc count_tree {block port_name} {
+  set port [$block findBTerm $port_name]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    puts "count: FAILED, no net on the $port_name port"
+    exit 1
+  }
+  set queue [list [$port getNet]]
+  set seen {}
+  set result [dict create trunk_nets 0 trunk_pins 0 trunk_hpwl 0 leaf_nets 0]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
       continue
     }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
+    dict set seen [$net getName] 1
+
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] ne $port_name} {
+        puts "count: FAILED, the $port_name tree net [$net getName] reaches the port [$bterm getName]"
+        exit 1
       }
-    } elseif {[regexp {^ICG} $master]} {
-      set leaf 1
-      foreach output [$inst getITerms] {
-        if {[[$output getMTerm] getName] eq "GCLK" && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
+    }
+
+    set leaf 0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        puts "count: FAILED, [$inst getName]/$pin has no pin shape"
+        exit 1
       }
-    } else {
-      set leaf 1
+      lappend xs $x
+      lappend ys $y
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master] && $pin in {A Y}} {
+        if {$pin eq "A"} {
+          lappend queue {*}[output_nets $inst Y]
+        }
+      } elseif {[regexp {^ICG} $master] && $pin in {CLK GCLK}} {
+        if {$pin eq "CLK"} {
+          lappend queue {*}[output_nets $inst GCLK]
+        }
+      } elseif {([regexp {^(SDFH|DFF|DHL|DLL)} $master] && $pin eq "CLK") ||
+                ([regexp {^fakeram_256x64$} $master] && $pin eq "clk")} {
+        set leaf 1
+      } else {
+        puts "count: FAILED, the $port_name tree net [$net getName] reaches [$inst getName]/$pin, a $master,\
+          which is no buffer, inverter, clock gate, register or SRAM clock pin"
+        exit 1
+      }
+    }
+    if {$leaf} {
+      dict incr result leaf_nets
+      continue
+    }
+
+    # Count the trunk net's pins and half-perimeter
+    dict incr result trunk_nets
+    dict incr result trunk_pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {[llength $xs] > 1} {
+      dict incr result trunk_hpwl [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                                         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     }
   }
-  if {$leaf} {
-    incr leaf_nets
-    continue
-  }
-  incr trunk_nets
-  incr trunk_pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-  if {[llength $xs] > 1} {
-    set trunk_hpwl [expr {$trunk_hpwl + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-                          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return $result
+}
+
+# Print one line of counts
+proc report_counts {label counts units} {
+  dict with counts {
+    puts [format "count: %s: %d trunk nets, %d trunk pins, trunk half-perimeter %.0f um, %.3f pins a um; %d leaf nets" \
+      $label $trunk_nets $trunk_pins [expr {double($trunk_hpwl) / $units}] \
+      [expr {$trunk_hpwl ? $trunk_pins * double($units) / $trunk_hpwl : 0}] $leaf_nets]
   }
 }
-if {$trunk_nets == 0} {
-  puts "count: FAILED, core_clk has no trunk net in $::env(CHECK_ODB)"
-  exit 1
+
+# Count each clock, then all of them
+puts "count: clock trunk of $::env(CHECK_ODB)"
+set total [dict create trunk_nets 0 trunk_pins 0 trunk_hpwl 0 leaf_nets 0]
+foreach clock $clocks {
+  set counts [count_tree $block $clock]
+  if {[dict get $counts trunk_nets] == 0} {
+    puts "count: FAILED, $clock has no trunk net in $::env(CHECK_ODB)"
+    exit 1
+  }
+  report_counts $clock $counts $units
+  dict for {key value} $counts {
+    dict incr total $key $value
+  }
 }
-set units [$block getDbUnitsPerMicron]
-puts [format "count: %s: %d trunk nets, %d trunk pins, trunk half-perimeter %.0f um, %.3f pins a um; %d leaf nets" \
-  $::env(CHECK_ODB) $trunk_nets $trunk_pins [expr {double($trunk_hpwl) / $units}] \
-  [expr {$trunk_hpwl ? $trunk_pins * double($units) / $trunk_hpwl : 0}] $leaf_nets]
+report_counts "all clocks ($clocks)" $total $units

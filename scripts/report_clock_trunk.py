@@ -4,7 +4,6 @@
 import argparse
 import importlib.util
 import os
-import re
 import sys
 
 # Reuse the DEF reader and tree walk of the clock layer check
@@ -38,44 +37,6 @@ def read_guides(path, wanted, wire_only=False):
     return guides
 
 
-def walk_tree(masters, nets, port):
-    """Split the nets under a clock port into trunk and leaf nets, as the clock layer check does."""
-    by_pin = {}
-    for name, net in nets.items():
-        for pin in net["pins"]:
-            by_pin.setdefault(pin[0], []).append((name, pin[1]))
-    queue = [name for name, net in nets.items() if ("PIN", port) in net["pins"]]
-    if not queue:
-        sys.exit(f"report: FAILED, no net reaches the port {port}")
-    seen = set()
-    trunk = []
-    leaves = []
-    while queue:
-        name = queue.pop()
-        if name in seen:
-            continue
-        seen.add(name)
-        leaf = False
-        for instance, pin in nets[name]["pins"]:
-            if instance == "PIN":
-                continue
-            master = masters[instance]
-            # A net's driver is no load: a gate's output net that drives buffers is trunk
-            if re.match(r"(BUF|INV|CKINV|HB)", master):
-                if pin == "Y":
-                    continue
-                queue.extend(other for other, _ in by_pin[instance] if other != name)
-            elif re.match(r"ICG", master):
-                if pin == "GCLK":
-                    continue
-                leaf = True
-                queue.extend(other for other, other_pin in by_pin[instance] if other_pin == "GCLK")
-            else:
-                leaf = True
-        (leaves if leaf else trunk).append(name)
-    return trunk, leaves
-
-
 def sum_layers(lengths):
     total = {}
     for length in lengths:
@@ -103,20 +64,24 @@ def main():
     parser = argparse.ArgumentParser(description="List the longest clock trunk nets by layer")
     parser.add_argument("def_path")
     parser.add_argument("--guides", help="global route guides of the same design")
-    parser.add_argument("--port", default="core_clk")
+    parser.add_argument("--ports", nargs="+", default=["core_clk", "reg_clk"])
     parser.add_argument("--count", type=int, default=20)
     arguments = parser.parse_args()
 
-    masters, nets = LAYERS.read_def(arguments.def_path)
-    dbu = 1000
-    with open(arguments.def_path) as source:
-        for line in source:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                dbu = int(line.split()[3])
-                break
-    trunk, leaves = walk_tree(masters, nets, arguments.port)
-    if not trunk:
-        sys.exit("report: FAILED, the tree has no trunk net")
+    # Split each clock's tree as the clock layer check does
+    try:
+        dbu, masters, nets = LAYERS.read_def(arguments.def_path)
+        trunk = []
+        leaves = []
+        for port in arguments.ports:
+            port_trunk, port_leaves = LAYERS.walk_tree(masters, nets, port)
+            if not port_trunk:
+                raise LAYERS.CheckError(f"the {port} tree has no trunk net")
+            print(f"report: {len(port_trunk)} trunk nets and {len(port_leaves)} leaf nets under {port}")
+            trunk.extend(port_trunk)
+            leaves.extend(port_leaves)
+    except LAYERS.CheckError as error:
+        sys.exit(f"report: FAILED, {error}")
 
     # Rank the trunk nets by routed length, or by guide length before detailed routing
     guides = read_guides(arguments.guides, set(trunk)) if arguments.guides else {}
@@ -134,7 +99,7 @@ def main():
         trunk.sort(key=routed, reverse=True)
     else:
         trunk.sort(key=lambda name: sum(guides[name].values()), reverse=True)
-    print(f"report: {len(trunk)} trunk nets and {len(leaves)} leaf nets under {arguments.port}")
+    print(f"report: {len(trunk)} trunk nets and {len(leaves)} leaf nets under {' and '.join(arguments.ports)}")
     if total:
         print("report: trunk wire " + summary_text(sum_layers(nets[name]["length"] for name in trunk), dbu))
     else:
@@ -157,8 +122,8 @@ def main():
             count = pins = below = upper = 0
             for name in trunk:
                 length = nets[name]["length"]
-                net_upper = sum(length.get(layer, 0) for layer in ("M6", "M7")) / dbu
-                net_below = sum(length.values()) / dbu - net_upper
+                net_upper = LAYERS.upper_length(length) / dbu
+                net_below = LAYERS.below_m6(length) / dbu
                 net_pins = len(nets[name]["pins"])
                 if low <= net_below / net_pins < high:
                     count += 1
@@ -167,8 +132,7 @@ def main():
                     upper += net_upper
             print(f"  {low:4.1f} to {high:<4.1f} {count:6d} {pins:6d} {below:12.1f} {upper:10.1f}")
         short = [name for name in trunk if routed(name) < 5 * dbu]
-        short_below = sum(routed(name) - sum(nets[name]["length"].get(layer, 0) for layer in ("M6", "M7"))
-                          for name in short) / dbu
+        short_below = sum(LAYERS.below_m6(nets[name]["length"]) for name in short) / dbu
         print(f"report: {len(short)} trunk nets under 5 um, {sum(len(nets[name]['pins']) for name in short)} pins, "
               f"{sum(routed(name) for name in short) / dbu:.1f} um, {short_below:.1f} um of it below M6")
 
