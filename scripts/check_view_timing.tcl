@@ -174,8 +174,7 @@ if {$kind eq "mode"} {
   finish
 }
 
-# Time the netlist against the port budgets, and keep the slacks without derates for the model
-# write_timing_model leaves the SDC's derates out of the model, so the two views are compared without them.
+# Time the netlist against the port budgets, and keep the slacks that the model must match
 if {$kind eq "netlist"} {
   foreach library $libraries {
     read_liberty $library
@@ -220,10 +219,25 @@ if {$kind eq "netlist"} {
   puts "views: $unannotated unannotated drivers, $loaded of them with loads"
 
   read_sdc $::env(MODEL_SDC)
+  if {![info exists ::aging]} {
+    fail "$::env(MODEL_SDC) sets no aging factor"
+    finish
+  }
   report_groups [port_slacks $groups]
+
+  # Keep hold without derates, and setup with the SDC's aging alone where it ages the cells
+  # The model carries the aging in its late arcs and setup checks, and no variation, which the top adds.
   unset_timing_derate
+  set slacks [port_slacks $groups]
+  if {$::aging != 1.0} {
+    set_timing_derate -late $::aging -cell_delay
+    dict for {name found} [port_slacks $groups] {
+      dict set slacks $name [lreplace [dict get $slacks $name] 1 1 [lindex $found 1]]
+    }
+    puts "views: $corner setup slacks taken with the cells aged by $::aging"
+  }
   set table [open $::env(VIEW_PORTS) w]
-  dict for {name found} [port_slacks $groups] {
+  dict for {name found} $slacks {
     puts $table [join [list $name {*}$found] \t]
   }
   close $table
