@@ -34,7 +34,7 @@ FLOORPLAN_INPUTS := $(COMMON) flow/floorplan.mk flow/setup.tcl flow/floorplan.tc
   flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(COMMON) flow/place.mk flow/post_global_place.tcl flow/post_detail_place.tcl flow/pre_resize.tcl \
   flow/post_resize.tcl
-CTS_INPUTS := $(COMMON) $(SDC) flow/cts.mk flow/pre_cts.tcl flow/clone_gates.tcl flow/post_cts.tcl flow/scan_stitch.tcl \
+CTS_INPUTS := $(COMMON) $(SDC) flow/cts.mk flow/pre_cts.tcl flow/points.tcl flow/clone_gates.tcl flow/clock_tree.tcl flow/post_cts.tcl flow/scan_stitch.tcl \
   flow/cts_repair.tcl flow/clock_slew.tcl flow/modes.tcl flow/shift_hold.tcl $(SHIFT_SDC)
 ROUTE_INPUTS := $(COMMON) flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/clock_slew.tcl
 
@@ -241,6 +241,7 @@ coverage:
 # Coverage runs in CI from RTL freeze on.
 ci:
 	mkdir -p build
+	python3 scripts/test_clock_layers.py
 	@echo "ci: sign-off lock, design, bench and mutants, and RTL coverage, beside the flow"
 	signoff run signoff/batch_splitter.toml --only lock,design,bench,mutants > build/ci_sources.log 2>&1 & sources=$$!; \
 	scripts/coverage_check --work build/coverage > build/ci_coverage.log 2>&1 & coverage=$$!; \
@@ -284,8 +285,8 @@ $(VIEWS)/batch_splitter.lef $(VIEWS)/batch_splitter.v $(VIEWS)/batch_splitter_pg
 	$(CHECK) RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=write_views $(VIEW_ENV) \
 	  MODEL_SDC_SOURCE=$(CURDIR)/$(SDC)
 
-# Timing model of a corner, each in a session of its own
-$(VIEWS)/batch_splitter_%.lib: $(BUILD)/final.odb $(MODEL_SDC) $(VIEWS_STAMP)
+# Timing model of a corner, each in a session of its own, aged where the SDC ages the cells
+$(VIEWS)/batch_splitter_%.lib: $(BUILD)/final.odb $(MODEL_SDC) $(call stamp,views_aging,$(VIEWS_STAMP) scripts/derate_liberty.py)
 	@echo "views: $* timing model"
 	$(CHECK) RUN_SCRIPT=$(CURDIR)/flow/write_timing_model.tcl RUN_LOG_NAME_STEM=write_timing_model_$* $(VIEW_ENV) \
 	  VIEW_CORNER=$* CHECK_SPEF=$(CURDIR)/$(BUILD)/final.spef VIEW_LIB=$(CURDIR)/$@
@@ -370,7 +371,8 @@ signoff-checks: $(BUILD)/final.odb
 	-$(OWN_CHECK) clock_slew sh -c 'status=0; for mode in func shift; do for corner in slow typical fast; do \
 	  $(FINAL_CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_clock_slew.tcl RUN_LOG_NAME_STEM=check_clock_slew_$${mode}_$${corner} \
 	  CHECK_MODE=$$mode CHECK_CORNER=$$corner REPORT_FILE=$(CURDIR)/$(REPORTS)/clock_slew.rpt || status=1; done; done; exit $$status'
-	-$(OWN_CHECK) clock_layers python3 scripts/check_clock_layers.py $(BUILD)/final.def core_clk $(REPORTS)/clock_layers.rpt
+	-$(OWN_CHECK) clock_layers python3 scripts/check_clock_layers.py $(BUILD)/final.def $(REPORTS)/clock_layers.rpt \
+	  core_clk reg_clk
 	-$(OWN_CHECK) slvt_share $(FINAL_CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_vt_share.tcl RUN_LOG_NAME_STEM=check_vt_share \
 	  REPORT_FILE=$(CURDIR)/$(REPORTS)/vt_share.rpt
 	-$(OWN_CHECK) derated_timing $(MAKE) --no-print-directory derated-timing

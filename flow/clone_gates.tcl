@@ -2,76 +2,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 
-# Return an instance's centre in microns
-proc gate_load_centre {inst} {
-  set box [$inst getBBox]
-  return [list [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-# Return the diagonal of the box around some points given as {item x y}, in microns
-proc points_diameter {points} {
-  set xs [lmap point $points { lindex $point 1 }]
-  set ys [lmap point $points { lindex $point 2 }]
-  return [expr {hypot([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
-                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-}
-
-# Return the centroid of some points given as {item x y}
-proc points_centroid {points} {
-  set count [llength $points]
-  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / $count}]
-  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 2 }]] / $count}]
-  return [list $x $y]
-}
-
-# Split points in two by 2-means, starting from the halves on either side of the median
-# The iterations start from a cut across the longer side and then let each half gather the points
-# nearest its centroid, so that a small group far from the rest is cut off whole.
-proc bisect_points {points} {
-  set xs [lmap point $points { lindex $point 1 }]
-  set ys [lmap point $points { lindex $point 2 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -real -index $axis $points]
-  set middle [expr {[llength $sorted] / 2}]
-  set halves [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
-  for {set pass 0} {$pass < 20} {incr pass} {
-    lassign [points_centroid [lindex $halves 0]] x0 y0
-    lassign [points_centroid [lindex $halves 1]] x1 y1
-    set first {}
-    set second {}
-    foreach point $sorted {
-      lassign $point item x y
-      if {($x - $x0) ** 2 + ($y - $y0) ** 2 <= ($x - $x1) ** 2 + ($y - $y1) ** 2} {
-        lappend first $point
-      } else {
-        lappend second $point
-      }
-    }
-    if {![llength $first] || ![llength $second]} {
-      break
-    }
-    set moved [expr {[llength $first] != [llength [lindex $halves 0]]}]
-    set halves [list $first $second]
-    if {!$moved} {
-      break
-    }
-  }
-  return $halves
-}
-
-# Split points into groups no wider than a diameter
-# A set smaller than twice the least group is kept whole, so that no copy clocks only a few registers.
-proc group_points {points diameter least} {
-  if {[llength $points] < 2 * $least || [points_diameter $points] <= $diameter} {
-    return [list $points]
-  }
-  set groups {}
-  foreach half [bisect_points $points] {
-    lappend groups {*}[group_points $half $diameter $least]
-  }
-  return $groups
-}
+source $::env(FLOW_DIR)/points.tcl
 
 # Check that every copy of a gate has its original's master and inputs
 # Each copy names its original in the property clone_of. The check fails on a copy whose original is
@@ -107,9 +38,11 @@ proc check_gate_clones {block} {
   return $copies
 }
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set gate_diameter $::env(CLONE_GATE_DIAMETER)
-set least_group $::env(CLONE_GATE_LEAST_GROUP)
+set gate_load $::env(CLONE_GATE_LOAD)
+set wire_load $::env(CLOCK_WIRE_LOAD)
 set site_width [to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 set row_height [to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 
@@ -147,20 +80,20 @@ foreach gate $gates {
   set points {}
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend points [list $iterm {*}[gate_load_centre [$iterm getInst]]]
+      lappend points [list $iterm {*}[inst_centre [$iterm getInst]] [clock_pin_load $iterm]]
     }
   }
   if {![llength $points]} {
     continue
   }
   set span [points_diameter $points]
-  set groups [group_points $points $gate_diameter $least_group]
+  set groups [group_by_load $points $gate_load $gate_diameter $wire_load]
   if {[llength $groups] < 2} {
     continue
   }
 
   # Pick the group that stays with the original gate
-  lassign [gate_load_centre $gate] gate_x gate_y
+  lassign [inst_centre $gate] gate_x gate_y
   set keep 0
   set nearest 1e9
   set index 0
@@ -229,10 +162,43 @@ foreach gate $gates {
   incr cloned
 }
 global_connect
-puts "clone: $cloned of [llength $gates] gates wider than $gate_diameter um, $copies copies added, $moved_loads loads moved"
+puts "clone: $cloned of [llength $gates] gates over $gate_load fF or $gate_diameter um, $copies copies added, $moved_loads loads moved"
 
 # Check the copies against their originals
 puts "clone: [check_gate_clones $block] copies checked against their originals"
+
+# Size each gate for its own registers
+# Gates are written as ICGx4 in the RTL. A copy whose registers load it past what an ICGx4 drives within
+# 40 ps at SS becomes an ICGx8DC, the kit's strongest gate, which meets that to about 24 fF.
+set small_gate [$db findMaster ICGx4_ASAP7_75t_L]
+set large_gate [$db findMaster ICGx8DC_ASAP7_75t_L]
+set sizes [dict create ICGx4 0 ICGx8DC 0]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set points {}
+  set pin_load 0.0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend points [list $iterm {*}[inst_centre [$iterm getInst]]]
+      set pin_load [expr {$pin_load + [clock_pin_load $iterm]}]
+    }
+  }
+  lappend points [list $inst {*}[inst_centre $inst]]
+  if {[points_load $points $pin_load $wire_load] <= $::env(CLOCK_SMALL_GATE_LOAD)} {
+    $inst swapMaster $small_gate
+    dict incr sizes ICGx4
+  } else {
+    $inst swapMaster $large_gate
+    dict incr sizes ICGx8DC
+  }
+}
+puts "clone: gates sized, [dict get $sizes ICGx4] ICGx4 and [dict get $sizes ICGx8DC] ICGx8DC"
 
 # Legalize the moved and new gates
 # The tree builder takes the gates' places as sink locations, so they are legalized before the tree.

@@ -10,25 +10,8 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Buffer each clock port at its pin
-# The ports are driven as by a BUFx2, which took 72 ps of slew at SS to reach the root buffer 73 um
-# away in main run 6. The buffers go in before the first parasitics estimate, since the estimate
-# stops (EST-0104) on a port net edited after it.
-foreach clock_port {core_clk reg_clk} {
-  set bterm [$block findBTerm $clock_port]
-  set box [$bterm getBBox]
-  set x [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [[$bterm getNet] getName] -location [list $x $y] \
-    -buffer_name ${clock_port}_input -net_name ${clock_port}_root
-  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
-  set root [[$buffer findITerm Y] getNet]
-  $root setSigType CLOCK
-  puts "Clock port $clock_port: [$buffer getName] drives [$root getName]"
-}
-
-# Estimate clock wires on M5, as the tree session did
-set_wire_rc -clock -layer M5
+# Estimate the trunk on M6, as the tree session did
+set_wire_rc -clock -layer M6
 
 # Read the constraints with the tree built
 set ::clock_tree_built 1
@@ -73,6 +56,14 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Check that no clock net carries a non-default rule
+# The trees are built without one, so that the route and the ECO route read the clock nets alike.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    error "[$net getName] carries the non-default rule [[$net getNonDefaultRule] getName]"
+  }
+}
 
 # Write the repaired tree for the copy to 4_cts
 write_db $::env(RESULTS_DIR)/4_1_cts.odb

@@ -145,16 +145,15 @@ if {[dict size $resized]} {
     error "eco: another detailed router is running"
   }
 
-  # Route the destroyed nets in the router's first pass alone
-  # Read back into the router, main run 7's routed database shows about a thousand spacing
-  # violations on M1 to M3 between nets that the ECO did not touch (1,028 without fillers, 1,070
-  # with them), which its own route had ended without and which the sign-off deck passed. The
-  # router's second pass changed none of them, and its third stopped with DRT-1231 on an untouched
-  # pin (runs/eco_3.rst). The stage therefore runs the first pass only, and fails if any violation
-  # names a net of a resized cell or lies within 1 um of the box of its pins; the sign-off drc and
-  # routing checks judge the layout.
+  # Route the destroyed nets to the router's end
+  # The clock trees carry no non-default rule, so the router reads the routed nets back as it left
+  # them. With the tree builder's double-spacing rule on the clock nets, main run 7's database read
+  # back with about a thousand violations on untouched clock nets, and the stage had to stop the
+  # router after its first passes (runs/eco_3.rst). The stage fails if any violation names a net of
+  # a resized cell or lies within 1 um of the box of its pins; the sign-off drc and routing checks
+  # judge the layout.
   set drc_report [file join $::env(REPORTS_DIR) eco_route_drc.rpt]
-  detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 1
+  detailed_route -output_drc $drc_report -verbose 1
   if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
   }
@@ -176,7 +175,7 @@ if {[dict size $resized]} {
   dict for {name count} $kinds {
     puts "eco: router report: $count $name"
   }
-  puts "eco: $violations router violations after the first pass, $touching on or beside the [dict size $edited] rerouted nets"
+  puts "eco: $violations router violations after the route, $touching on or beside the [dict size $edited] rerouted nets"
   if {$touching} {
     error "eco: $touching router violations on or beside rerouted nets, see $drc_report"
   }

@@ -1,14 +1,13 @@
 # Before the tree
 
-# Estimate clock wires on M5
-# The platform estimates clock wires at 51 ohm/um, more than twice the resistance of M5 to M7,
-# which the trunk uses.
-set_wire_rc -clock -layer M5
+# Estimate the trunk on M6
+# The platform estimates clock wires at 51 ohm/um, four times the resistance of M6 and M7, which
+# the trunk uses. Leaf nets take the signal estimate.
+set_wire_rc -clock -layer M6
 
 # Take the SRAM clock pins off their nets
-# The tree builder puts macros on a tree of their own, clocked far from the flops that feed them.
-# The pins are hung on the register tree after it is built, each behind a buffer of its own.
-# Each SRAM keeps its pin and former net as a property for the post-tree script.
+# Each SRAM is hung back on the tree behind a buffer of its own once the gates are copied, and keeps
+# its pin and former net as a property until then.
 set count 0
 foreach pin [all_registers -clock_pins] {
   set inst [sta::sta_to_db_inst [$pin instance]]
@@ -28,3 +27,6 @@ if {$count == 0} {
 
 # Give each clock gate whose registers spread wide a copy for each group of them
 source $::env(FLOW_DIR)/clone_gates.tcl
+
+# Build both clock trees
+source $::env(FLOW_DIR)/clock_tree.tcl
