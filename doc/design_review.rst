@@ -309,6 +309,126 @@ now covers it.
        ``signoff/pending``.
      - own check ``clock_layers``; ``scripts/count_clock_trunk.tcl`` on
        main run 7 and tree-coarse
+   * - K17
+     - ``core_clk`` was moved to the north edge (x = 98 um) to enter above
+       the centre of its loads, and the floorplan check was changed to want
+       it there, so the check accepted a pin on the wrong edge. The
+       requirements put both clocks on the south edge.
+     - serious
+     - ``core_clk`` is on the south edge on M5 at x = 81.516 um, in the
+       channel at the west face of cluster 0's SRAM column, with the root
+       buffer at the pin and a feeder to the tree's top. The floorplan check
+       wants every pin but the index and cluster ports on the south edge
+       again.
+     - own check ``floorplan``, which failed on main run 9's floorplan
+       (``core_clk (north on M5, want south on M5)``) and passes on main
+       run 10
+   * - K18
+     - The clock layer check measured ``core_clk`` only and counted a net as
+       leaf when any load was a clock gate, so the nets that feed only gates
+       stayed out of the trunk.
+     - serious
+     - A leaf net is one that reaches a register or SRAM clock pin, and
+       every other tree net is trunk. The check measures ``core_clk`` and
+       ``reg_clk``, reports each, and judges their total against 95%.
+       ``scripts/count_clock_trunk.tcl`` and ``scripts/report_clock_trunk.py``
+       use the same rule.
+     - ``scripts/test_clock_layers.py`` in CI (14 cases, among them a net
+       that feeds only gates on M3, which fails at 73.7%); own check
+       ``clock_layers`` on main run 10
+
+Clocking review
+---------------
+
+The Clocking section of the plan, written for the scripted clock tree of main
+run 10, was read afresh against the statement of work alone, and nothing was
+run for that reading. Its findings and what covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The plan derives that 95% needs fewer than 0.16 trunk pins a um but
+       never computes the figure of its own tree. Taps of five to seven
+       gates packed within 20 um give short nets with many pins.
+     - serious
+     - Not fixed. The figure is measured at the tree stage and at global
+       route, and the routed share by the clock layer check. Dense banks of
+       gates keep the tap nets short (105 taps, 534 pins over 1,048 um of
+       half-perimeter), so the tree has 0.272 pins a um and cannot reach 95%
+       unless the routed climb stays under about 0.19 um a pin.
+     - ``scripts/count_clock_trunk.tcl`` on main run 10's tree (974 pins,
+       3,582 um); own check ``clock_layers`` on main run 10
+   * - L2
+     - Routed clock slew can exceed the placement estimate by up to 1.46
+       times on long nets, and the tree cells are fixed.
+     - serious
+     - Clock pins are repaired to 40 ps after the tree and twice on the
+       global routes, and the repair may split a net behind a new buffer.
+     - own check ``clock_slew`` at every corner and mode on main run 10's
+       extracted layout
+   * - L3
+     - Equal buffer counts do not make equal delays: gates, leaf buffers and
+       SRAM buffers drive different loads.
+     - moderate
+     - Measured by branch type after the tree.
+     - ``clock_tree_slow.rpt`` of main run 10's tree: gated flops 295.5 ps,
+       ungated 296.7 ps, SRAMs 275 to 337 ps, port flops within 48.7 ps of
+       the mean; sign-off ``clocks`` and ``slack`` at FF in both modes
+   * - L4
+     - The planned top of the tree lies over cluster 0's SRAM column, and
+       the upper levels have no length limit.
+     - moderate
+     - Each tree cell goes to the nearest free site clear of the straps, so
+       the top moves north of the column; far-end slew is repaired as in L2.
+     - as L2
+   * - L5
+     - With no spacing rule, signals can run at minimum spacing beside the
+       trunk, and the sign-off timer does no crosstalk analysis.
+     - moderate
+     - Not fixed. The trunk has no rule so that the route and the ECO route
+       read it alike. Coupling is not analysed.
+     - the ECO stage's router report on main run 10; global-route overflow
+       on M6 and M7
+   * - L6
+     - Cells legalized around the fixed tree cells can move registers out
+       of the groups that set each gate's load.
+     - moderate
+     - The groups are formed after the gates are legalized, and the slew
+       repair of L2 runs after the tree's own legalization.
+     - as L2
+   * - L7
+     - That the ICGx8DC copies are equivalent to the RTL's ICGx4 is stated,
+       not shown, and each copy adds fanout on the enable net.
+     - moderate
+     - The equivalence check compares the final netlist with the RTL, and
+       the enables are timed like any other path.
+     - sign-off ``equivalence`` and ``slack`` on main run 10
+   * - L8
+     - No insertion delay is published, though port budgets count from the
+       mean arrival.
+     - moderate
+     - The integration notes give the mean arrival at the port registers
+       at each corner, as read by ``make views``.
+     - ``make views`` on main run 10
+   * - L9
+     - The ``reg_clk`` tree is not described, and its share is unknown.
+     - minor
+     - The plan describes it, and the clock layer check reports each clock
+       and judges their total.
+     - own check ``clock_layers``
+   * - L10
+     - The SRAM buffers' load is not stated.
+     - minor
+     - One BUFx12f for each SRAM, at its pin face, drives the 25 fF pin and
+       a few um of wire, about 28 fF, within about 36 ps at SS.
+     - own check ``clock_slew``; ``clock_tree_slow.rpt``
 
 Surviving mutants
 -----------------

@@ -36,14 +36,14 @@ Pins
 ----
 
 The index port is on the west edge and the cluster ports on the east edge,
-both on M4. The register port, ``reg_clk``, the resets and the scan ports are
-on the south edge on M5, west of the SRAM columns and their 12 um channel.
-``core_clk`` enters on the north edge at x = 97.98 um, above the centre of its
-loads (about 98, 81 um in the placed design of run main-5). From the south
-edge the pin would have sat under the SRAM column of cluster 0.
+both on M4. The register port, both clocks, the resets and the scan ports are
+on the south edge on M5, west of the SRAM columns. ``core_clk`` sits alone at
+x = 81.516 um, in the 12 um channel at the west face of cluster 0's SRAM
+column, the point of the south edge nearest the centre of its loads (about
+98, 81 um) that no SRAM covers.
 
 Positions are pin centres from the die's lower-left corner, as y on the west
-and east edges and as x on the south and north edges. Each pin is 0.084 um
+and east edges and as x on the south edge. Each pin is 0.084 um
 deep and 0.024 um wide and sits on a track of its layer (0.048 um pitch).
 Within a bus the bits run in order, bit 0 to the south or to the west.
 
@@ -64,7 +64,7 @@ south  M5     18.876     20.316     ``core_rst_n``, ``reg_clk``, ``reg_rst_n``
 south  M5     21.036     26.844     ``reg_ack``, ``reg_req``, ``reg_write``, ``reg_addr``
 south  M5     27.564     49.980     ``reg_wdata``
 south  M5     50.700     73.164     ``reg_rdata``
-north  M5     97.980     97.980     ``core_clk``
+south  M5     81.516     81.516     ``core_clk``
 =====  =====  =========  =========  =============================================
 
 Each cluster's span holds, from south to north, ``clusterN_credit``, the
@@ -92,7 +92,7 @@ Clocks
 ============  ==========  =================  ======  =======================
 Clock         Pin         Functional         Shift   Uncertainty
 ============  ==========  =================  ======  =======================
-``core_clk``  north, M5   1176 ps (850 MHz)  10 ns   35 ps setup, 8 ps hold
+``core_clk``  south, M5   1176 ps (850 MHz)  10 ns   35 ps setup, 8 ps hold
 ``reg_clk``   south, M5   5 ns (200 MHz)     10 ns   150 ps setup, 8 ps hold
 ============  ==========  =================  ======  =======================
 
@@ -323,17 +323,50 @@ View     Content
 =======  ====================================================================
 GDS      the final layout
 LEF      abstract with the outline, pins and obstructions
-Liberty  timing models of the functional mode at SS, TT and FF
+Liberty  timing models of the functional mode at SS, TT and FF, the SS one with aging
 Verilog  the final netlist, with and without supply pins
 SPEF     parasitics of the routed block, one file, since the kit has one set of extraction rules
 SDC      one for each mode (``func`` and ``shift``)
 =======  ====================================================================
 
-Note that OpenROAD's model writer ignores the SDC's derates, so the SS Liberty
-view carries neither the 6% aging nor the 5% variation derate, and each
-clock-to-output arc keeps only its late table, which makes output hold read
-from the models optimistic by up to 180 ps at SS. Time hold into and out of
-the block flat, with the netlist and SPEF, or add the derates at the top.
+The SS Liberty view carries the block's 6% end-of-life aging. No view carries
+the 5% on-chip variation, so apply it at the top as you do for any other cell.
+OpenROAD's model writer ignores the SDC's derates, so the flow writes the SS
+model without them and then ages it the way the SDC does, on the late side of
+each check only.
+
+A clock-to-output arc is the late clock path, the register and the output
+logic, and an input-to-output arc is a chain of late delays as well, so their
+delay tables are multiplied by 1.06, and so is the latest clock tree path. A
+setup arc holds the data path less the early capture clock path plus the
+register's library setup time. The SDC ages the data path but not the capture
+clock, so the clock's share is added back:
+
+.. code-block:: text
+
+   setup (SS view) = 1.06 x setup (as written) + 0.06 x L
+
+Here L is the clock's mean arrival at its registers at SS, measured without
+derates. Hold arcs, the earliest clock tree path and every transition table
+are left as written, because hold is an early check and the derate changes
+delays, not slews.
+
+The SDC ages cells but not wires, so each aged arc is pessimistic by 6% of the
+wire delay on its path, and a setup arc also by 6% of the register's library
+setup time. The capturing register's arrival differs from L by at most the
+port register skew (58.8 ps), which moves a setup arc by up to 3.5 ps either
+way.
+
+``make views`` checks the SS view against the netlist and SPEF timed at SS
+with the cells aged by 1.06 for setup and without derates for hold. It
+compares each port's setup and hold slack on the view with the netlist's,
+with the same 20 ps tolerance as at TT and FF, so a view without the aging
+fails.
+
+Each clock-to-output arc keeps only its late table, which makes output hold
+read from the models optimistic by up to 180 ps at SS before the aging, and
+the aging adds 6% of the clock-to-output delay. Time hold into and out of the
+block flat, with the netlist and SPEF, or add the derates at the top.
 
 ``make derated-timing`` (also run by ``make signoff``) writes the derated
 setup report at SS: the worst path of each clock (``core_clk``, ``reg_clk``)

@@ -290,15 +290,12 @@ Test, clock gating and power
        entries, header buffer entries, output buffers and the register file;
        test enable on ``scan_en``
    * - Clock tree
-     - a BUFx16f at each clock pin, root at the north pin over the centre of
-       the loads, trunk above the leaf level on M6 and M7, leaves on M2 to
-       M5; each SRAM clock pin (25 fF) a sink with its own strong leaf
-       buffer; gates whose registers span over 40 um copied, one copy for
-       each group of them
+     - built by script from the south pin of each clock (see Clocking); no
+       tree builder, no non-default rule
    * - Slew
      - 45 ps on clock nets and 70 ps on data nets at every corner; at SS a
-       BUFx4 meets 45 ps only to about 13 fF and an ICGx1 to about 3.6 fF, so
-       gates are ICGx4 with a buffer tree under them where needed
+       BUFx24 meets 45 ps to about 58 fF, an ICGx8DC to about 28 fF and an
+       ICGx4 to about 12 fF, so each gate copy drives its own registers
    * - Grid
      - M1/M2 rails, M5 and M6 straps, M7 straps every 10.8 um, M8 and M9
        straps of 1.6 um every 5.556 um with the supply pins on M9, and a macro
@@ -307,6 +304,83 @@ Test, clock gating and power
      - at most 2% a rail at the workload's power with 2 mW a SRAM
    * - Threshold voltage
      - LVT first (flops and clock buffers), SLVT at most 25% of cells
+
+Clocking
+--------
+
+Both clocks enter on the south edge on M5. ``reg_clk`` lies among the register
+port pins, and ``core_clk`` sits alone in the 12 um channel at the west face
+of cluster 0's SRAM column (x = 81.5 um), the point of the south edge nearest
+the centre of the clock pins (about 98, 81 um) that no SRAM covers. A BUFx24
+at each pin drives a feeder to the top of the tree.
+
+The requirement puts at least 95% of the clock wire above the leaf level on M6
+and M7. A leaf net is one that reaches a register or SRAM clock pin, and every
+other net of a tree is trunk. The trunk's wire below M6 is the climb from each
+trunk pin on M1 or M2 to M6, which the detailed router of main runs 7 and 8
+made about 0.34 um long on clean nets. With p trunk pins per um of trunk
+half-perimeter, and routed wire 1.076 times the half-perimeter, the share is
+about 1 - 0.34 p / 1.076, so 95% needs p under 0.16. The stock tree builder
+gave p = 0.317, since it branches in two at nearly every buffer and hangs
+buffers under each gate. The tree is therefore built by
+``flow/clock_tree.tcl`` to have as few trunk pins as the registers allow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Load limit
+     - Why
+   * - gates
+     - every ``clock_gate`` copied for each group of its registers within
+       24 fF and 40 um, then sized ICGx4 to 9 fF and ICGx8DC above
+     - 24 fF
+     - an ICGx8DC drives 24 fF within about 40 ps at SS, so no buffer and
+       no trunk net lies between a gate and its registers
+   * - leaf buffers
+     - BUFx24 over groups of ungated flops within 40 fF and 30 um; a BUFx12f
+       at each SRAM pin face
+     - 40 fF
+     - the SRAM's 25 fF pin stays off the trunk
+   * - taps
+     - BUFx24 over groups of gates and leaf buffers within 48 fF and 60 um
+     - 48 fF
+     - a BUFx24 drives 48 fF within about 40 ps at SS; an ICGx8DC input is
+       5.75 fF, so a tap carries five to seven gates
+   * - levels
+     - BUFx24 over up to six buffers of the level below within 36 fF, until
+       one is left
+     - 36 fF
+     - the long nets' wire resistance adds to the slew at their far ends
+
+``reg_clk`` is built the same way and is small: its 64 ungated flops hang on
+two leaf buffers, and these and its 6 gates on one tap next to its pin.
+
+As built, every sink sees the same number of buffers from its port, and the
+skew that remains comes from wire and load differences within a level. The
+clock slew repair after the tree and on the global routes then splits the
+nets whose pins it estimates over 40 ps, each behind a BUFx12f, which adds a
+buffer on those branches and turns a split gate's output net into trunk. Each tree cell is fixed on the free site
+nearest its planned point whose row misses the M6 straps (0.672 um of every
+4.32 um) and whose trunk pin keeps at least 40 nm clear of the M5 straps, so
+that the climb to M6 needs no jog. Other cells are legalized around them. The
+global router gives the trunk nets only M6 and M7, and the leaf nets the signal
+layers. The tree builder runs only on the two port nets, which reach their
+root buffers alone, so it adds nothing.
+
+The tree carries no non-default rule. Main run 9's global router dropped the
+tree builder's double-spacing rule on 29 clock nets to relieve congestion,
+and the detailed router of the ECO stage read the routed clock nets back
+against the rule and stopped on about a thousand violations. Without a rule
+the route and the ECO route read the clock nets alike. The trunk runs on M6 and
+M7 between straps 4.32 um and 10.8 um apart, where the nearest signal wires
+are on the same wide-pitch layers.
+
+The RTL writes every gate as an ICGx4, and synthesis keeps ICGx5, ICGx6 and
+ICGx8 on its dont-use list because only the tree script sizes gates. ICGx8DC
+has the same function, pins and timing arcs as ICGx4 at every corner, so
+sizing it up after synthesis changes no logic.
 
 Power grid
 ----------
@@ -394,12 +468,10 @@ back to back, then clusters 2 and 3 the same), so each pin face has a channel
 of at least 12 um for its queue logic and hold buffers, and cluster 3 faces
 the east pins. The 16 x 16 um keep-out at the north-east corner is a placement
 blockage and an M1 to M5 routing blockage for the SoC's aging and thermal
-monitor. Register port, ``reg_clk``, resets and scan pins are on the south
-edge, with ``register_file`` in the south-west. ``core_clk`` enters from the
-north edge at x = 98 um, above the centre of the clock pins of the placed
-design (98, 81 um), which from the south would lie under the SRAM column of
-cluster 0. Pins use M4 on the west and east edges and M5 on the south and
-north edges.
+monitor. Register port, both clocks, resets and scan pins are on the south edge, with
+``register_file`` in the south-west. ``core_clk`` enters in the channel at the
+west face of cluster 0's SRAM column (see Clocking). Pins use M4 on the west
+and east edges and M5 on the south edge.
 
 The outline is sized for 48% starting utilization (standard cells and SRAMs
 over the core area), at about 1.2:1, and is fixed at RTL freeze.

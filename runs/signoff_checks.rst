@@ -24,13 +24,12 @@ decides the target.
        parasitics; a pin that the timer does not reach fails
    * - ``clock_layers``
      - ``scripts/check_clock_layers.py``
-     - at least 95% of the ``core_clk`` wire above the leaf level on M6 and
-       M7, from the routed DEF. A trunk net is one whose loads are all
-       buffers or inverters; a net with a register, SRAM or clock gate among
-       its loads is a leaf net. Until main run 7 the check also took a net's
-       driving clock gate for a load, which moved the 268 gate output nets
-       that drive buffers out of the trunk (81.8% of 9,526 um on main run 7,
-       against 79.2% of 9,923 um counted right)
+     - at least 95% of the clock wire above the leaf level on M6 and M7,
+       ``core_clk`` and ``reg_clk`` together, from the routed DEF. A leaf
+       net reaches a register or SRAM clock pin; every other net of a tree,
+       those that feed only clock gates among them, is trunk. Until main run
+       10 the check measured ``core_clk`` alone and took a net with a clock
+       gate among its loads for a leaf net
    * - ``slvt_share``
      - ``scripts/check_vt_share.tcl``
      - at most 25% SLVT among the logic cells (fill, decap, taps and SRAMs
@@ -76,9 +75,12 @@ area:
      - failed: 10,220 of 10,268 clock pins over 45 ps, worst 4,880 ps
    * - ``clock_layers``
      - a small DEF whose trunk runs on M4; after the driver fix, main run
-       7's final DEF
+       7's final DEF; for the present rule, ``scripts/test_clock_layers.py``
+       (14 synthetic layouts, run in CI)
      - failed: 27.6% of the trunk on M6 and M7; failed: 79.2% of 9,923 um
-       (1,008 trunk nets, against 740 before the fix)
+       (1,008 trunk nets, against 740 before the fix); a layout whose net
+       feeding only clock gates runs on M3 fails at 73.7%, and with the old
+       rule put back the test fails 4 of its 14 cases
    * - ECO router report (``flow/eco_drc.tcl``)
      - copies of a router report of main run 7 with a violation added that
        names a rerouted net, one added within 1 um of a rerouted net's pins,
@@ -113,9 +115,15 @@ area:
      - failed: ``index_ready did not rise`` and ``index_ready is unknown in
        111 of 111 samples``
    * - ``floorplan``
-     - not run here; the check came with the placement flow, where its
-       failure on a bad pin placement was logged (``bad_pin.log``)
-     - only its use on the final database is new
+     - main run 9's floorplan, rebuilt from commit d3caa59, which has
+       ``core_clk`` on the north edge
+     - failed: ``every pin on its side and layer {core_clk (north on M5,
+       want south on M5)}``, with every other item passing
+   * - ``views`` (SS view aging)
+     - a tree-stage database's SS model written without the aging, read
+       against the netlist timed with it
+     - failed: ``index_outputs setup offset differs from that of
+       index_inputs by -45.6 ps``; the aged model passed
 
 The same scripts passed on a good input: the slew check found 14,912 clock
 pins with a worst of 31.6 ps (functional mode, SS) and 21.8 ps (shift mode,

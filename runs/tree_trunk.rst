@@ -2,7 +2,10 @@ Clock trunk: what the tree's pin count allows
 ==============================================
 
 The trunk of ``core_clk`` is the set of clock nets whose loads are all buffers
-or inverters (``scripts/check_clock_layers.py``). The requirement is at least
+or inverters (``scripts/check_clock_layers.py`` until main run 10; since then
+the check takes every tree net that reaches no register or SRAM clock pin,
+those that feed only clock gates among them, and counts ``reg_clk`` too, so
+the figures below are those of the earlier rule). The requirement is at least
 95% of its routed wire on M6 and M7. This record measures why main run 7
 stayed far from it, and tries one coarser tree at global route.
 
