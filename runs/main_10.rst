@@ -1,0 +1,206 @@
+Main run 10: core_clk on the south edge and a scripted clock tree
+==================================================================
+
+This run moved ``core_clk`` back to the south edge and replaced the tree
+builder's tree with the one that ``flow/clock_tree.tcl`` builds (doc/plan.rst,
+Clocking). Synthesis was unchanged, so the run started at the floorplan, in
+the project's checkout at commit ce2cbda with stages at 8 threads and the
+detailed route at 12. Its aim was the clock trunk on M6 and M7, which main run
+9 left at 79.2% with the tree builder.
+
+Trials on the placed database
+-----------------------------
+
+Before the run, the pre-tree script ran on the placed database in a scratch
+session at 4 threads, with the trunk counted on placement estimates. The
+first trial split gates at 22 fF and 30 um, built taps of 42 fF and joined
+them four at a time. It gave 578 gates, 136 taps and five levels above them,
+1,028 trunk pins over 3,580 um of half-perimeter (0.287 a um). Gates at 24 fF
+and 40 um, taps of 48 fF and levels of six gave 516 gates, 105 taps and four
+levels, 836 pins over 3,044 um (0.275 a um), but a level-2 net reached 49.5
+ps on the estimate, so the levels were held to 36 fF. A run of the tree
+builder on that database with ``-clk_nets {core_clk reg_clk}`` reported
+``Net "core_clk" has 1 sinks. Skipping...`` for both ports and added no cell,
+which is how the flow's tree step now runs.
+
+Tree and global route
+---------------------
+
+.. code-block:: text
+
+   clone: 156 of 163 gates over 24 fF or 40 um, 353 copies added, 6394 loads moved
+   clone: gates sized, 15 ICGx4 and 501 ICGx8DC
+   tree: 676 ungated flops on 26 leaf buffers
+   tree: 510 gates, 26 leaf buffers and 8 SRAM buffers under the taps
+   tree: 105 taps
+   tree: level 1, 24 buffers ... level 4, 1 buffers
+   tree: 64 ungated flops on 2 leaf buffers        (reg_clk)
+   tree: 6 gates, 2 leaf buffers and 0 SRAM buffers under the taps
+
+The repair after the tree first met 61 setup misses at the enables of copied
+gates (worst -289.8 ps at ``u_record_buffer.u_main_gate.u_icg_clone_16/ENA``),
+since a gate's copies spread its enable over up to 40 um; repair brought the
+stage to +11.9 ps setup and +3.9 ps hold in the flow session, with 2,251 hold
+buffers. The tree report at SS on placement parasitics (``flow/report_clock_tree.tcl``):
+
+.. code-block:: text
+
+   Arrival min / mean / max    263.5 / 295.5 / 359.4 ps
+   Ungated flops, mean         296.7 ps (676 flops)
+   Gated flops, mean           295.5 ps (9181 flops)
+   SRAM clock pins             275.1 to 336.6 ps
+   Port flops                  2195, worst offset from mean 48.7 ps, 0 over 58.8 ps
+   Clock pins over 45 ps       43, worst 59.0 ps (cluster 1 header gates)
+
+The global route had no overflow (M6 20.6% and M7 3.7% used) and no clock net
+lost a rule, since none carries one. Its clock slew repair found 167 nets over
+40 ps on the global-route parasitics and split 160 of them, most at a gate's
+output, and the slew repair after the global route's timing repair 5 more.
+Timing after the stage (``flow/report_timing.tcl``): setup -1.7 ps at SS on
+one path from ``cluster3_vertex_ready``, hold 0.0 ps at FF.
+
+``scripts/count_clock_trunk.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Trunk nets
+     - Trunk pins
+     - Half-perimeter
+     - Pins a um
+   * - main run 10, tree
+     - 202
+     - 974
+     - 3,582 um
+     - 0.272
+   * - main run 10, global route
+     - 378
+     - 1,467
+     - 5,393 um
+     - 0.272
+
+The split gate outputs added 159 trunk nets of three pins and about 12 um
+each, so the figure a um did not move. Of the tree as built, the 105 taps hold
+534 pins over 1,048 um: the gates of a tap sit in dense banks (reuse-table
+entries, buffer entries), so a tap net is about 10 um across with five pins.
+That, not the levels above, sets the figure.
+
+Route, ECO and final stage
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Floorplan to detailed placement
+     - 16 min
+     - ``core_clk`` at x = 81.516 um on M5, south edge
+   * - Clock tree, chains and repair
+     - 40 min
+     - as above; setup +11.9 ps and hold +3.9 ps in the flow session
+   * - Global route and repair
+     - 28 min
+     - no overflow; setup -1.7 ps, hold 0.0 ps
+   * - Detailed route
+     - 39 min, 16.1 GB peak
+     - violations pass by pass 21,589, 3,498, 2,489, 72, 4, 4 and 0
+   * - ECO
+     - 31 min
+     - 12 threshold-voltage swaps, 1 resized cell, 2 rerouted nets; the
+       router read the routed database back with 1 violation and ran to its
+       end with 0 (``eco: 0 router violations after the route``)
+   * - Fill, extraction, reports and GDS
+     - 12 min
+     - setup +28.4 ps at SS and hold +3.8 ps at FF (``flow/report_timing.tcl``
+       on the extracted parasitics)
+
+Main run 9's detailed route took 1 h 53 min and 38.1 GB, and its ECO router
+stopped after two passes on 1,028 read-back violations of the clock nets'
+double-spacing rule. With no rule on the clock nets, the ECO router now runs
+to its end.
+
+Clock trunk
+-----------
+
+.. code-block:: text
+
+   check: core_clk: 375 trunk nets, 705 leaf nets, trunk 84.0% of 5458.4 um on M6 and M7
+   check: reg_clk: 3 trunk nets, 8 leaf nets, trunk 85.7% of 60.9 um on M6 and M7
+   check: all clocks, trunk 84.0% of 5519.3 um on M6 and M7, report in clock_layers.rpt
+   check: clock layers FAILED, under 95%
+
+The trunk by kind of net, from the final DEF (wire below M6 is on M2 to M5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Count
+     - Pins
+     - Wire
+     - Below M6
+     - On M6 and M7
+     - Below M6 a pin
+   * - gate outputs split by the slew repair
+     - 161
+     - 481
+     - 1,892 um
+     - 325 um
+     - 82.8%
+     - 0.68 um
+   * - other nets split by the slew repair
+     - 74
+     - 358
+     - 1,009 um
+     - 242 um
+     - 76.0%
+     - 0.68 um
+   * - taps
+     - 105
+     - 449
+     - 902 um
+     - 221 um
+     - 75.5%
+     - 0.49 um
+   * - levels 1 to 4, roots, leaf buffers, ``reg_clk``
+     - 38
+     - 179
+     - 1,716 um
+     - 93 um
+     - 94.6%
+     - 0.52 um
+   * - all
+     - 378
+     - 1,467
+     - 5,519 um
+     - 881 um
+     - 84.0%
+     - 0.60 um
+
+The figure rose from main run 9's 79.2% (1,008 ``core_clk`` nets under the
+earlier rule; the present rule would count more of that tree as trunk), but
+95% is out of reach for this tree. The router leaves 0.60 um below M6 for
+each trunk pin, not the 0.34 um of main run 8's clean nets, although every
+tree cell sits clear of the M6 and M5 straps: the climb on a short net is
+mostly the pin access and the jogs between the M2 to M5 tracks. At 0.272 pins
+a um of half-perimeter, 95% would need about 0.19 um a pin. The pin count is
+set by the gates: the 516 gate copies that the registers' load needs, each
+with a 5.75 fF input, need about 100 taps, and the slew repair then split 235
+nets whose estimated slew on the global routes passed 40 ps. Without those
+splits the taps and levels alone would be at about 88%.
+
+The layout and the clock nets (``runs/main_10_layout.png``,
+``runs/main_10_clock.png``): the dense green and red patches are the leaf
+nets of the gate banks in the header buffers, the vertex entries and the
+reuse table, and the long M6 and M7 runs are the levels and the feeder from
+the south pin.
+
+Not checked
+-----------
+
+The strap-clear placement was not compared with a run without it, so its
+effect on the climb is not known. The split gate outputs were not counted
+before the slew repair on the global routes in a run of their own.
