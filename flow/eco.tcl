@@ -90,7 +90,6 @@ puts "eco: $count cells swapped, [dict size $resized] of them to a larger size"
 # split net's wire is destroyed too, since half of its pins left it.
 source $::env(FLOW_DIR)/points.tcl
 set split_nets {}
-set split_outputs {}
 set index 0
 set channel [open $clock_splits]
 foreach line [split [read $channel] \n] {
@@ -128,7 +127,6 @@ foreach line [split [read $channel] \n] {
   $buffer setPlacementStatus PLACED
   dict set resized [$buffer getName] $buffer
   lappend split_nets $net
-  lappend split_outputs $output
   puts "eco: [$buffer getName] takes [llength $pins] loads of $net_name"
   incr index
 }
@@ -192,16 +190,6 @@ if {[dict size $resized]} {
       incr destroyed
     }
   }
-
-  # Connect the new clock nets' pins again inside the incremental route
-  # The global router guides only the nets that change while it watches, and the new nets were made
-  # before it started, so without this their guides are missing and they stay unrouted.
-  foreach net $split_outputs {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
   global_route -end_incremental
   puts "eco: $destroyed wires destroyed and guided again"
 
@@ -227,7 +215,7 @@ if {[dict size $resized]} {
   # judge the layout.
   set drc_report [file join $::env(REPORTS_DIR) eco_route_drc.rpt]
   detailed_route -output_drc $drc_report -verbose 1
-  if {![design_is_routed -verbose]} {
+  if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
   }
   # The rerouted nets, and the box of each net's pins grown by 1 um, in microns
