@@ -7,10 +7,8 @@
 #      session of its own (flow/eco_size.tcl): a faster threshold voltage first, which keeps
 #      every wire, and one size up where the driver is already at the fastest;
 #   3. check hold through every swapped cell at the fast corner in both modes;
-#   4. split every clock net whose routed slew is over the clock target behind a second buffer
-#      (flow/eco_clock.tcl);
-#   5. apply the swaps and splits here. Only when a cell changed size or was added does the stage
-#      legalize it, with every other cell locked, route the nets on it again, and refill.
+#   4. apply the swaps here. Only when a cell changed size does the stage legalize it, with every
+#      other cell locked, route the nets on it again, and refill.
 # The routed slew of a long net can be a third above the global route's estimate (main run 7:
 # 72.4 ps routed against 52.6 ps estimated on a 50 um net), so some pins pass the flow's repairs
 # and miss the limit only once routed.
@@ -54,11 +52,6 @@ foreach corner {slow fast} {
   }
 }
 
-# Choose the clock nets to split at the slow corner
-set clock_splits [file join $work clock_splits.tsv]
-session $::env(FLOW_DIR)/eco_clock.tcl [file join $work clock_slow_func.log] ECO_SDC $::env(FUNCTIONAL_SDC) \
-  ECO_SPEF $spef ECO_CLOCK_SPLITS $clock_splits
-
 # Apply the swaps
 read_db $::env(ECO_INPUT)
 set db [ord::get_db]
@@ -84,54 +77,6 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 puts "eco: $count cells swapped, [dict size $resized] of them to a larger size"
-
-# Split the clock nets
-# Each new buffer joins the resized cells, so that it is legalized and its nets routed, and the
-# split net's wire is destroyed too, since half of its pins left it.
-source $::env(FLOW_DIR)/points.tcl
-set split_nets {}
-set index 0
-set channel [open $clock_splits]
-foreach line [split [read $channel] \n] {
-  if {[string trim $line] eq ""} {
-    continue
-  }
-  lassign $line driver_name net_name pins
-  set driver [$block findInst $driver_name]
-  set net [$block findNet $net_name]
-  if {$driver eq "NULL" || $net eq "NULL" || [[$driver findITerm Y] getNet] ne $net} {
-    error "eco: clock split line '$line' does not match the database"
-  }
-  set master [$driver getMaster]
-  set buffer [odb::dbInst_create $block $master eco_clock_split_$index]
-  set output [odb::dbNet_create $block eco_clock_split_$index]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-  [$buffer findITerm Y] connect $output
-  set points {}
-  foreach pin $pins {
-    lassign $pin inst_name pin_name
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    if {[$iterm getNet] ne $net} {
-      error "eco: $inst_name/$pin_name is not on $net_name"
-    }
-    $iterm disconnect
-    $iterm connect $output
-    lappend points [list $iterm {*}[inst_centre [$iterm getInst]]]
-  }
-  lassign [points_centroid $points] x y
-  set row_height [to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
-  set site_width [to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
-  $buffer setLocation [to_dbu [snap_down [expr {$x - [to_microns [$master getWidth]] / 2}] $site_width]] \
-    [to_dbu [snap_down $y $row_height]]
-  $buffer setPlacementStatus PLACED
-  dict set resized [$buffer getName] $buffer
-  lappend split_nets $net
-  puts "eco: [$buffer getName] takes [llength $pins] loads of $net_name"
-  incr index
-}
-close $channel
-puts "eco: $index clock nets split"
 
 if {[dict size $resized]} {
   # Legalize the resized cells alone
@@ -182,12 +127,6 @@ if {[dict size $resized]} {
         odb::dbWire_destroy [$net getWire]
         incr destroyed
       }
-    }
-  }
-  foreach net $split_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
     }
   }
   global_route -end_incremental
