@@ -371,8 +371,11 @@ run for that reading. Its findings and what covers each:
      - serious
      - Clock pins are repaired to 40 ps after the tree and twice on the
        global routes, and the repair may split a net behind a new buffer.
-     - own check ``clock_slew`` at every corner and mode on main run 10's
-       extracted layout
+     - own check ``clock_slew`` on main run 10's extracted layout, which
+       failed: 63 pins over 45 ps at SS, worst 59.5 ps, all under BUFx12f
+       buffers that the repair put above eight gates each. Open, in
+       ``signoff/pending``; an ECO split of those nets left its new nets
+       unrouted and was taken back (runs/main_10.rst)
    * - L3
      - Equal buffer counts do not make equal delays: gates, leaf buffers and
        SRAM buffers drive different loads.

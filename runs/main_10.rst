@@ -198,6 +198,35 @@ nets of the gate banks in the header buffers, the vertex entries and the
 reuse table, and the long M6 and M7 runs are the levels and the feeder from
 the south pin.
 
+Clock slew
+----------
+
+The own check on the extracted layout found 63 clock pins over 45 ps at SS in
+both modes, worst 59.5 ps, and none at TT (44.8 ps) or FF (38.7 ps):
+
+.. code-block:: text
+
+   Mode func, corner slow: 12149 clock pins, worst 59.5 ps at
+     g_queue[1].u_cluster_queue.g_header[5].u_gate.u_icg/CLK, 63 over 45 ps, 0 untimed
+       59.5 ps  g_queue\[1\].u_cluster_queue.g_header\[5\].u_gate.u_icg/CLK
+       58.1 ps  clock_route_split_2_161106/Y
+       57.6 ps  u_batch_writer.g_vertex_entry\[10\].u_gate.u_icg_clone_0/CLK
+
+Every pin over the limit hangs on a BUFx12f that the clock slew repair of the
+global-route stage had put above eight ICGx8DC gates (about 46 fF); the tree
+report after the tree already showed these gates at 59 ps with clock wires
+estimated on M5, while the repair, estimating them on M6, left them under 40
+ps. A timing session on the final database at SS chose 10 such nets to split,
+each half of its loads to a new buffer of the same master fed from the same
+net. The ECO stage built that split twice, and both times its detailed router
+ended with no violation but left the 10 new nets unrouted (``Net
+eco_clock_split_9 is not routed``), first with the nets made before the
+incremental global route started, and again with their pins connected anew
+inside it. Why the router passed them by was not examined; missing guides are
+the likely cause. There was no time for a third attempt, so both commits were reverted and the layout above stays main
+run 10's. The fix at the source is a smaller load for a tap or split buffer
+that drives gates, or a split master of BUFx24.
+
 Not checked
 -----------
 
