@@ -335,6 +335,18 @@ SRAMs.
      - 0 (sign-off ``drc``)
      - as main-8
      - ``main_9.rst``
+   * - main-10
+     - ``make final`` from the floorplan (commit ce2cbda): ``core_clk`` on
+       the south edge, both clock trees built by ``flow/clock_tree.tcl``;
+       then ``make signoff``. An ECO that split the clock nets over 42 ps
+       left its new nets unrouted twice and was taken back
+     - 0.0 (worst slack +28.4, flow report)
+     - 0.0
+     - +3.8 / 0 (flow report)
+     - 0 at global route
+     - 0 (router, also in the ECO route)
+     - 57.2% after global route
+     - ``main_10.rst``
 
 place-1 was repeated with the same results (``place_1.rst``). Between place-0
 and place-1 only the functional SDC changed: its false paths

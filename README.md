@@ -10,42 +10,39 @@ enables. The block is built on ASAP7 at 850 MHz for an automotive mission
 profile, so it closes with end-of-life aging and tightened slew on top of the
 kit.
 
-![Routed block, main run 7 (main runs 8 and 9 differ from it in seven cells and two nets)](runs/main_7_layout.png)
+![Routed block, main run 10, with core_clk on the south edge and the scripted clock tree](runs/main_10_layout.png)
 
 ## Targets and results
 
 The RTL was frozen at commit 00df6f3 (doc/plan.rst, RTL freeze). Two RTL changes followed, each for a
 reason that a run reported: the ring buffer of the cluster queue outputs (main run 4) and one reset
-stage for each cluster valid output (main run 5). The figures come from main run 9 (runs/main_9.rst):
-make ran the flow from an empty build folder in a fresh clone at commit 7932e90 (the flow inputs of
-commit ba1d32e) and rebuilt main run 8's layout byte for byte (`scripts/compare_builds.py`: every stage's
-database, the netlist and the DEF identical, the SPEF and GDS but for their dates). `make signoff` then
-ran on that build at commit d949609, which changed no flow input, and its recorded sign-off run ended in
-SIGNOFF PASS: 27 checks passed, the rest not applicable (the `lock` check applies only in the project's own checkout). `signoff run signoff/batch_splitter.toml --release` on the same build passed
-too (28 checks, its record check comparing the figures). Main run 8 (runs/main_8.rst) had made the same layout from main run 7's routed
-database with the post-route slew ECO, and passed the same way at commits 59a0434 and 7932e90. One own
-check, the clock trunk on M6 and M7, misses the statement of work and stays in `signoff/pending`.
+stage for each cluster valid output (main run 5). Release 1.0 is main run 9 (runs/main_9.rst): make
+rebuilt main run 8's layout byte for byte from an empty build folder with the flow of commit ba1d32e,
+and `make signoff` at commit d949609 ended in SIGNOFF PASS, as did `--release` on the same build.
+Main run 10 (runs/main_10.rst) ran the flow of commit ce2cbda from the floorplan on, in the
+project's checkout, with `core_clk` on the south edge and the scripted clock trees; its `make signoff`
+ran at commit 6a50a6a on that build.
 
-| Target | Specification | Result | Run |
+| Target | Specification | Release 1.0 (main run 9) | Main run 10 |
 |---|---|---|---|
-| Cycles a triangle-bound batch (four clusters) | at most 24 | 24.00 | bench `test=workload` |
-| Cycles a vertex-bound batch (four clusters) | at most 16 | 12.00 (batches of 24 vertices) | bench `test=workload` |
-| First word after the closing beat | at most 10 cycles | 7 | bench `test=latency` |
-| One cluster, triangle- and vertex-bound | 33 and 24 cycles (interface specification, Rates) | 33 and 24 | bench `test=clusters` |
-| Bench runs | all pass | 16 of 16 bench items and 24 of 24 gate-level items | sign-off run of main run 9 |
-| Mutants, coverage | 85% and 70% caught; 90% of lines and branches | mutants and coverage passed (survivors in Status) | sign-off run of main run 9 |
-| Standard cells | about 47,000 | 55,957 in the sign-off size check; breakdown by unit in doc/plan.rst, Planned size | main run 9 |
-| Starting utilization and outline | 48% at about 1.2:1, die at most 30,970 um2 | die 192.414 x 160.949 um (30,969 um2), core 29,496 um2 | main run 9 |
-| Setup at SS, aging derate | WNS 0 | +11.6 ps | main run 9, sign-off |
-| Hold, every mode, FF to SS | 0 | +5.5 ps | main run 9, sign-off |
-| Port skew | within 58.8 ps of the mean | passed at every corner | main run 9, sign-off |
-| Clock slew | 45 ps | 36.4 ps worst at SS, 30.1 at TT, 27.7 at FF | main run 9, own check and sign-off |
-| Data slew | 70 ps | 67.6 ps worst at SS, no pin over (main run 7: 72.4 ps, 2 pins over) | main run 9, sign-off, and a session on its SS parasitics |
-| Clock trunk on M6 and M7 | 95% | 79.2% of 9,923 um (1,008 trunk nets) | main run 9, own check |
-| SLVT share | at most 25% | 10.0% (7,460 of 74,506 logic cells) | main run 9, own check |
-| Static IR drop | 2% a rail | passed on VDD and VSS | main run 9, sign-off |
-| Power at TT, workload activity | (reported) | 55.8 mW | main run 9, sign-off |
-| DRC, LVS, routing, equivalence, RTL match, crossings | clean | passed | main run 9, sign-off |
+| Cycles a triangle-bound batch (four clusters) | at most 24 | 24.00 | same RTL |
+| Cycles a vertex-bound batch (four clusters) | at most 16 | 12.00 (batches of 24 vertices) | same RTL |
+| First word after the closing beat | at most 10 cycles | 7 | same RTL |
+| One cluster, triangle- and vertex-bound | 33 and 24 cycles (interface specification, Rates) | 33 and 24 | same RTL |
+| Bench runs, mutants, coverage | all pass; 85% and 70% caught; 90% of lines and branches | passed (survivors in Status) | sign-off run not finished at this commit |
+| Pins | index west, cluster east, register port and clocks south | `core_clk` on the north edge | every pin on its edge, `core_clk` south at x = 81.516 um |
+| Standard cells | about 47,000 | 55,957 | size check passed |
+| Starting utilization and outline | 48% at about 1.2:1, die at most 30,970 um2 | die 192.414 x 160.949 um, core 29,496 um2 | same outline |
+| Setup at SS, aging derate | WNS 0 | +11.6 ps | +28.4 ps (flow report at SS; own derated report +28.4 ps); sign-off slack not finished |
+| Hold, every mode, FF to SS | 0 | +5.5 ps | +3.8 ps at FF (flow report); sign-off not finished |
+| Port skew | within 58.8 ps of the mean | passed | within 48.7 ps after the tree (placement estimate); sign-off not finished |
+| Clock slew | 45 ps | 36.4 ps worst at SS | 59.5 ps at SS, 63 pins over (44.8 at TT, 38.7 at FF) |
+| Data slew | 70 ps | 67.6 ps worst at SS | sign-off run not finished at this commit |
+| Clock trunk on M6 and M7, above the leaf level | 95% | 79.2% of `core_clk` under the earlier rule | 84.0% of 5,519 um, both clocks (1,467 trunk pins) |
+| SLVT share | at most 25% | 10.0% | passed (own check) |
+| Static IR drop | 2% a rail | passed | sign-off run not finished at this commit |
+| Power at TT, workload activity | (reported) | 55.8 mW | power check passed |
+| DRC, LVS, routing, equivalence, RTL match, crossings | clean | passed | LVS, equivalence and crossings passed; DRC, routing and RTL match not finished |
 
 This block is one level, so the sign-off tool's flat timing across a hierarchy has nothing to judge,
 and no partition views are written.
@@ -53,52 +50,57 @@ and no partition views are written.
 ## Status
 
 Release 1.0 is main run 9: the layout that make builds from an empty build folder with the flow of
-commit ba1d32e (unchanged to this commit), signed off by the recorded sign-off run at commit d949609; `make signoff` rebuilds its layout and `make views` its views. Every check of the sign-off tool
-passes, but the block is not signed off against the whole statement of work: its clock trunk
-requirement (95% on M6 and M7) is not met and is listed in `signoff/pending`.
+commit ba1d32e, signed off by the recorded sign-off run at commit d949609. Every check of the sign-off
+tool passes, but the block is not signed off against the whole statement of work: its clock trunk
+requirement (95% on M6 and M7) is not met.
+
+Main run 10 (runs/main_10.rst) works toward release 1.1 at commit 6a50a6a, from the floorplan on:
+`core_clk` back on the south edge, both clock trees built by `flow/clock_tree.tcl` in place of the
+tree builder. Its `make signoff` at commit 6a50a6a (main run 10's build as made by the flow of ce2cbda) passed the own checks but three in `signoff/pending` (`clock_layers`, `clock_slew`, `views`), and its sign-off run had passed lock, placement, size, structure, design, grid, equivalence, crossings, LVS and power when this README was written; the rest of that run had not finished. Release 1.1 is not
+declared: the clock trunk is at 84.0% on M6 and M7, and no `--release` run was made on main run 10.
 
 Closed:
-- The specification, the plan with the RTL freeze, its outline, planned size by unit and repair
-  margins, the review table with the faults found in closure, and the integration notes
-  (doc/integration.rst).
+- The specification, the plan with the RTL freeze, its outline, planned size by unit, repair margins
+  and clocking, the review tables with the faults found in closure and in the clocking review, and
+  the integration notes (doc/integration.rst).
 - The full-size RTL and the bench, which also passes on the synthesized and final netlists from random
   starts.
-- The flow to GDS with each stage redone by content: scan swap, `scan_mode` buffered at its pin, clock
-  gates copied by their loads, clock tree with buffered clock ports and the SRAM clock pins on their own
-  buffers, nine chains stitched leaf by leaf after the tree, repair in a session of its own with
-  shift-mode hold repair, clock slew repair on the global routes, a slew repair after the global
-  route's timing repair, detailed route, a post-route slew ECO (`flow/eco.tcl`), fill, extraction and
-  GDS.
-- `make signoff` runs the own checks beside the whole sign-off run with `--record`, and `make views`
-  builds and reads back the block's views. From an empty build folder, make rebuilds the released layout
-  byte for byte (main run 9, `scripts/compare_builds.py`).
-- The derated timing report (`make derated-timing`, own check `derated_timing`): the worst setup path at
-  SS of each clock (`core_clk`, `reg_clk`) in each mode (functional, shift), with every arc's delay
-  without and with the derates; it fails where a launch-side arc lacks the 6% aging on top of the
-  variation derate (runs/derated_timing_main_8.txt, runs/signoff_checks.rst). The clock-layer report is
-  the own check `clock_layers` (runs/tree_trunk.rst, runs/signoff_main_8.txt).
-- In main runs 8 and 9 every check of the sign-off tool passes: setup, hold in every mode, data and clock
-  slew, port skew, IR drop, DRC, LVS and routing among them. runs/closure.rst lists every class of miss
-  with its attempts.
+- Both clocks on the south edge on M5; the floorplan check wants them there, and failed on main run
+  9's floorplan with `core_clk` on the north edge.
+- The clock layer check counts every tree net that reaches no register or SRAM clock pin as trunk,
+  measures `core_clk` and `reg_clk`, and judges their total (`scripts/test_clock_layers.py` in CI).
+- The scripted clock trees (doc/plan.rst, Clocking): gates copied for each group of their registers
+  and sized ICGx4 or ICGx8DC, BUFx24 leaf buffers, taps and levels, a BUFx12f at each SRAM, each tree
+  cell fixed clear of the M6 and M5 straps, and no non-default rule. Main run 10 routed in 39 min at
+  16 GB (main run 9: 1 h 53 min, 38 GB), and the ECO router now runs to its end.
+- The SS timing view carries the 6% aging derate (`scripts/derate_liberty.py`), and the views check
+  compares it with the netlist timed with aging (doc/integration.rst, Views).
+- The flow to GDS with each stage redone by content, `make signoff` with the own checks beside the
+  whole sign-off run, `make views`, and the derated timing report, as in release 1.0.
 
 Open:
-- Clock trunk at 79.2% on M6 and M7 against 95% (own check `clock_layers`, in `signoff/pending`). The
-  tree builder's trunk has 0.317 pins a um, and the router's climb from each pin to M6 leaves 0.70 um
-  below M6, so this tree cannot reach 95% however it is routed; a trunk of few long spines would be
-  needed and is not built (runs/tree_trunk.rst). Until main run 8 the check counted gate output nets
-  as leaf nets and read 81.8%.
-- The detailed router reads main run 7's routed wires back with 1,028 spacing violations on nets that
-  the ECO did not touch, which the sign-off deck does not find; the ECO stage therefore stops the router
-  after two passes and fails only on a violation at a rerouted net. Every one of them names a clock net
-  with the tree builder's double-spacing rule, and most lie between the base and the doubled spacing,
-  so the router holds the clock wires it reads back to that rule where its own route had not; taking
-  the rule off untouched nets before the ECO route was not tried (runs/eco_3.rst).
-- `write_timing_model` ignores the SDC's derates, so the SS Liberty view has no aging derate
-  (doc/integration.rst, Views).
+- Clock trunk at 84.0% on M6 and M7 against 95% in main run 10 (own check `clock_layers`, in
+  `signoff/pending`). The scripted tree has 1,467 trunk pins, 0.272 a um of half-perimeter, set by the
+  516 gate copies that the registers' load needs and the 235 nets that the clock slew repair split,
+  and the router leaves 0.60 um below M6 a pin. At that pin count 95% needs about 0.19 um a pin
+  (runs/main_10.rst). Main run 9's routed DEF was not available on this machine, so the corrected
+  check was not run on it; its figure under the earlier rule was 79.2% of `core_clk`.
+- Clock slew at SS in main run 10: 63 clock pins over 45 ps, worst 59.5 ps (own check `clock_slew`
+  and the sign-off `clocks` check, in `signoff/pending`). All hang on BUFx12f buffers that the clock
+  slew repair of the global-route stage put above eight ICGx8DC gates each. An ECO that splits those
+  nets left its new nets unrouted twice and was taken back (runs/main_10.rst); a smaller load limit
+  for a buffer that drives gates, or a BUFx24 split buffer, is the fix at the source, and needs a
+  new run from the clock tree.
+- The aged SS view misses the views check on main run 10 by 0.1 ps: its cluster outputs' setup offset
+  differs from the index inputs' by 20.1 ps against 20 ps (own check `views`, in `signoff/pending`),
+  since the view ages whole arcs, wires included, where the netlist's derate ages cells only. The
+  SRAMs' extra 10% of their typical-only view is not in it either.
+- Signal coupling beside the trunk is not analysed, since the tree carries no spacing rule and the
+  sign-off timer does no crosstalk analysis (doc/design_review.rst, L5).
 - One mutant survives: a term that the pass start can never make false (Design review, Surviving
-  mutants). A second, an inverted clock at one table gate, which loads the entry half a cycle early
-  while it is not yet compared, shows at no port; the second bench `tb/clock_gate_edge_tb.sv` catches
-  it, but the sign-off tool does not count an extra bench at a release, where it stays a survivor.
+  mutants). A second, an inverted clock at one table gate, shows at no port; the second bench
+  `tb/clock_gate_edge_tb.sv` catches it, but the sign-off tool does not count an extra bench at a
+  release, where it stays a survivor.
 - The cell count is above the planned 47,000; doc/plan.rst, Planned size, gives the breakdown.
 - The kit's SRAM model ORs each write into the old word. The sign-off tool and the coverage check
   correct it, but `scripts/xprop_check` and `scripts/scan_shift_check` use it as shipped, which neither
@@ -125,7 +127,8 @@ You need the tools of this machine: Verilator, Icarus Verilog, Yosys (with
 | `python3 model/generate_cases.py` | rewrites the bench's case files from the reference model |
 
 Build results go to `build/`, which may be a link to a scratch disk. Detailed
-routing of the block takes about 30 GB of memory, so run one router at a time.
+routing of the block took 16 GB of memory in main run 10 and 38 GB with the
+tree builder's tree, so run one router at a time.
 
 Each flow stage is redone when the content of its inputs changes, not their
 dates, so a new checkout over an old `build/` rebuilds nothing. Make keeps a
