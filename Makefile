@@ -242,6 +242,7 @@ coverage:
 ci:
 	mkdir -p build
 	python3 scripts/test_clock_layers.py
+	scripts/test_own_check.sh
 	@echo "ci: sign-off lock, design, bench and mutants, and RTL coverage, beside the flow"
 	signoff run signoff/batch_splitter.toml --only lock,design,bench,mutants > build/ci_sources.log 2>&1 & sources=$$!; \
 	scripts/coverage_check --work build/coverage > build/ci_coverage.log 2>&1 & coverage=$$!; \
@@ -308,7 +309,21 @@ $(VIEWS)/batch_splitter_shift.sdc: $(VIEWS_STAMP)
 	mkdir -p $(VIEWS)
 	cp $(SHIFT_SDC) $@
 
+# Time the netlist and then the model at each corner named, and compare their port slacks
+VIEW_TIMING = for corner in $(1); do \
+	  rm -f $(VIEW_WORK)/ports_$$corner.tsv; \
+	  for kind in netlist model; do \
+	    $(STA_CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_view_timing.tcl RUN_LOG_NAME_STEM=check_view_$${kind}_$$corner \
+	      $(VIEW_ENV) VIEW_KIND=$$kind VIEW_CORNER=$$corner VIEW_NETLIST=$(CURDIR)/$(VIEWS)/batch_splitter.v \
+	      VIEW_SPEF=$(CURDIR)/$(VIEWS)/batch_splitter_$$corner.spef VIEW_LIB=$(CURDIR)/$(VIEWS)/batch_splitter_$$corner.lib \
+	      VIEW_PORTS=$(CURDIR)/$(VIEW_WORK)/ports_$$corner.tsv || status=1; \
+	  done; \
+	done
+
 # Read every view back in a fresh session, and fail if any is missing or unreadable
+# The own checks time SS apart, under a key of its own, through VIEW_TIMING_CORNERS and views-ss.
+VIEW_TIMING_CORNERS ?= $(VIEW_CORNERS)
+.PHONY: views-ss
 views: $(VIEW_FILES)
 	@echo "views: reading the views back"
 	status=0; \
@@ -317,21 +332,17 @@ views: $(VIEW_FILES)
 	$(CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_pg_netlist.tcl RUN_LOG_NAME_STEM=check_pg_netlist \
 	  CHECK_ODB=$(CURDIR)/$(BUILD)/final.odb VIEW_PG_NETLIST=$(CURDIR)/$(VIEWS)/batch_splitter_pg.v || status=1; \
 	klayout -b -r scripts/check_gds_view.py -rd gds=$(VIEWS)/batch_splitter.gds -rd lef=$(VIEWS)/batch_splitter.lef || status=1; \
-	for corner in $(VIEW_CORNERS); do \
-	  rm -f $(VIEW_WORK)/ports_$$corner.tsv; \
-	  for kind in netlist model; do \
-	    $(STA_CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_view_timing.tcl RUN_LOG_NAME_STEM=check_view_$${kind}_$$corner \
-	      $(VIEW_ENV) VIEW_KIND=$$kind VIEW_CORNER=$$corner VIEW_NETLIST=$(CURDIR)/$(VIEWS)/batch_splitter.v \
-	      VIEW_SPEF=$(CURDIR)/$(VIEWS)/batch_splitter_$$corner.spef VIEW_LIB=$(CURDIR)/$(VIEWS)/batch_splitter_$$corner.lib \
-	      VIEW_PORTS=$(CURDIR)/$(VIEW_WORK)/ports_$$corner.tsv || status=1; \
-	  done; \
-	done; \
+	$(call VIEW_TIMING,$(VIEW_TIMING_CORNERS)); \
 	for mode in func shift; do \
 	  $(STA_CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_view_timing.tcl RUN_LOG_NAME_STEM=check_view_mode_$$mode \
 	    $(VIEW_ENV) VIEW_KIND=mode VIEW_CORNER=tt VIEW_NETLIST=$(CURDIR)/$(VIEWS)/batch_splitter.v \
 	    VIEW_LIB=$(CURDIR)/$(VIEWS)/batch_splitter_tt.lib VIEW_SDC=$(CURDIR)/$(VIEWS)/batch_splitter_$$mode.sdc || status=1; \
 	done; \
 	exit $$status
+
+views-ss: $(VIEW_FILES)
+	@echo "views: netlist and model timing at SS"
+	status=0; $(call VIEW_TIMING,ss); exit $$status
 
 # Derated setup report at SS: the worst path of each clock in each mode, with the derate on each arc
 # Each mode is timed in a session of its own. The report fails where the launch side of a path lacks the
@@ -352,13 +363,20 @@ derated-timing: $(BUILD)/final.odb
 	exit $$status
 
 # Own checks of the final layout
-# A miss fails the target unless signoff/pending lists the check's key. Every check runs whatever the
-# others give, and the summary at the end decides.
+# A target miss fails the target unless signoff/pending lists the check's key, and any other fault fails it
+# in every case. Every check runs whatever the others give, and the summary at the end decides.
 OWN_RESULTS := $(REPORTS)/own_checks.tsv
-OWN_KEYS := scan_shift reset_xprop floorplan clock_slew clock_layers slvt_share derated_timing views
+OWN_KEYS := scan_shift reset_xprop floorplan clock_slew clock_slew_ss clock_layers slvt_share derated_timing views \
+  views_ss_offset
 OWN_CHECK = OWN_CHECK_RESULTS=$(OWN_RESULTS) scripts/own_check.sh
 FINAL_CHECK = $(CHECK) CHECK_ODB=$(CURDIR)/$(BUILD)/final.odb CHECK_SPEF=$(CURDIR)/$(BUILD)/final.spef \
   CHECK_SDCS="$(CURDIR)/$(SDC) $(CURDIR)/$(SHIFT_SDC)"
+
+# Clock slew in both modes at the corners named
+CLOCK_SLEW = status=0; for mode in func shift; do for corner in $(1); do \
+	  $(FINAL_CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_clock_slew.tcl RUN_LOG_NAME_STEM=check_clock_slew_$${mode}_$${corner} \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner REPORT_FILE=$(CURDIR)/$(REPORTS)/clock_slew.rpt || status=1; done; done; \
+	  exit $$status
 
 signoff-checks: $(BUILD)/final.odb
 	mkdir -p $(REPORTS)
@@ -368,15 +386,15 @@ signoff-checks: $(BUILD)/final.odb
 	-$(OWN_CHECK) floorplan $(CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
 	  CHECK_ODB=$(CURDIR)/$(BUILD)/final.odb SYNTH_ODB=$(CURDIR)/$(BUILD)/synth.odb
 	rm -f $(REPORTS)/clock_slew.rpt
-	-$(OWN_CHECK) clock_slew sh -c 'status=0; for mode in func shift; do for corner in slow typical fast; do \
-	  $(FINAL_CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_clock_slew.tcl RUN_LOG_NAME_STEM=check_clock_slew_$${mode}_$${corner} \
-	  CHECK_MODE=$$mode CHECK_CORNER=$$corner REPORT_FILE=$(CURDIR)/$(REPORTS)/clock_slew.rpt || status=1; done; done; exit $$status'
+	-$(OWN_CHECK) clock_slew sh -c '$(call CLOCK_SLEW,typical fast)'
+	-$(OWN_CHECK) clock_slew_ss sh -c '$(call CLOCK_SLEW,slow)'
 	-$(OWN_CHECK) clock_layers python3 scripts/check_clock_layers.py $(BUILD)/final.def $(REPORTS)/clock_layers.rpt \
 	  core_clk reg_clk
 	-$(OWN_CHECK) slvt_share $(FINAL_CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_vt_share.tcl RUN_LOG_NAME_STEM=check_vt_share \
 	  REPORT_FILE=$(CURDIR)/$(REPORTS)/vt_share.rpt
 	-$(OWN_CHECK) derated_timing $(MAKE) --no-print-directory derated-timing
-	-$(OWN_CHECK) views $(MAKE) --no-print-directory views
+	-$(OWN_CHECK) views $(MAKE) --no-print-directory views VIEW_TIMING_CORNERS="tt ff"
+	-$(OWN_CHECK) views_ss_offset $(MAKE) --no-print-directory views-ss
 	scripts/signoff_summary --own $(OWN_RESULTS) --keys "$(OWN_KEYS)"
 
 # Whole sign-off run on the final layout beside the own checks, recorded in runs/signoff.csv

@@ -2,9 +2,13 @@ Own sign-off checks
 ===================
 
 ``make signoff-checks`` runs the project's own checks on the final layout, and
-``make signoff`` runs them before the sign-off tool. Each one fails the target
-unless ``signoff/pending`` lists its key. ``scripts/own_check.sh`` runs a
-check and reads that list. Every check runs whatever the others give, and
+``make signoff`` runs them before the sign-off tool. ``scripts/own_check.sh``
+runs each check under its key. A check that names a target can report a miss
+of that target alone, by writing it to the file that ``OWN_CHECK_MISSES``
+names and exiting 0. Such a miss is open when ``signoff/pending`` lists the
+key, and fails the target otherwise. Any other fault (a crash, a missing
+input, an unreached pin, a view that cannot be read) fails the target whatever
+``signoff/pending`` says. Every check runs whatever the others give, and
 ``scripts/signoff_summary`` prints a table of all of them at the end and
 decides the target.
 
@@ -17,15 +21,20 @@ decides the target.
    * - ``floorplan``
      - ``scripts/check_floorplan.tcl``
      - utilization, keep-out, pins, SRAM orientation and layers
-   * - ``clock_slew``
+   * - ``clock_slew``, ``clock_slew_ss``
      - ``scripts/check_clock_slew.tcl``
      - 45 ps at every pin of both clock trees (buffers, gates, SRAM and flop
-       clock pins), in both modes at SS, TT and FF, on the extracted
-       parasitics; a pin that the timer does not reach fails
+       clock pins), in both modes on the extracted parasitics, at TT and FF
+       under ``clock_slew`` and at SS under ``clock_slew_ss``. Pins over 45 ps
+       are the target miss. A pin that the timer does not reach, or no clock
+       pin at all, is a fault
    * - ``clock_layers``
      - ``scripts/check_clock_layers.py``
      - at least 95% of the clock wire above the leaf level on M6 and M7,
-       ``core_clk`` and ``reg_clk`` together, from the routed DEF. A leaf
+       ``core_clk`` and ``reg_clk`` together, from the routed DEF. A share
+       under 95% is the target miss. A DEF that cannot be read, a missing
+       port, a logic gate or data pin on a tree, or a clock with no routed
+       trunk is a fault. A leaf
        net reaches a register or SRAM clock pin; every other net of a tree,
        those that feed only clock gates among them, is trunk. Until main run
        10 the check measured ``core_clk`` alone and took a net with a clock
@@ -57,9 +66,15 @@ decides the target.
      - a four-state simulation of the final netlist from an unknown start, in
        which no control output may be unknown after the resets
    * - ``views``
-     - ``make views``
+     - ``make views VIEW_TIMING_CORNERS="tt ff"``
      - every view of the block for the SoC is written and reads back in a
-       fresh session (see Block views below)
+       fresh session, with the netlist and model timing at TT and FF (see
+       Block views below). It names no target, so every miss is a fault
+   * - ``views_ss_offset``
+     - ``make views-ss``
+     - the netlist and model timing at SS. A clock's output setup offset more
+       than 20 ps from its input setup offset is the target miss. Every other
+       comparison, and any view or report that cannot be read, is a fault
 
 Each script was run once on a bad input before it was used, in a scratch work
 area:
@@ -119,6 +134,20 @@ area:
        ``core_clk`` on the north edge
      - failed: ``every pin on its side and layer {core_clk (north on M5,
        want south on M5)}``, with every other item passing
+   * - ``scripts/own_check.sh``
+     - ``scripts/test_own_check.sh`` (run in CI): ten stand-in checks in a
+       scratch folder with one listed key, among them a listed check that
+       fails, that is killed, that exits 3, or that reports a miss and then
+       fails
+     - the runner as it stood before target misses were kept apart gave
+       ``open`` for 4 of the 10 cases where ``FAILED`` is due; the present
+       runner gives the expected result in all 10
+   * - ``clock_layers`` target miss
+     - ``scripts/test_clock_layers.py`` with a miss file: the M3 layout, a
+       logic gate on the clock, and a cut DEF
+     - the M3 layout records its 73.7% as a miss and exits 0, the other two
+       fail and record nothing; with the miss file ignored by the check, the
+       M3 case fails the test
    * - ``views`` (SS view aging)
      - a tree-stage database's SS model written without the aging, read
        against the netlist timed with it
@@ -136,8 +165,9 @@ Block views
 
 ``make views`` writes the views that the SoC takes of the block into
 ``build/batch_splitter/views/`` from the final database, then reads each one
-back in a fresh tool session. ``make signoff-checks`` runs it as the own check
-``views``, so a view that is missing or cannot be read fails that check.
+back in a fresh tool session. ``make signoff-checks`` runs it as the own checks
+``views`` and ``views_ss_offset``, so a view that is missing or cannot be read
+fails them.
 Nothing in the folder is committed.
 
 .. list-table::
@@ -184,7 +214,8 @@ the model's top does not have, so each group of ports (index, cluster and
 register inputs and outputs) differs from the netlist by one offset. The check
 fails when a port is timed in only one view, when the offsets of a group
 spread by more than 20 ps, or when a clock's output setup offset differs from
-its input setup offset by more than 20 ps. Output hold is not compared, as
+its input setup offset by more than 20 ps. The last is the target miss that
+``views_ss_offset`` can report at SS. Output hold is not compared, as
 explained below.
 
 On the final database of main run 4 every view was written and read back.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Clock layer check"""
 
+import os
 import re
 import sys
 
@@ -273,7 +274,14 @@ def main():
     with open(report_path, "w") as report:
         report.write("\n".join(lines) + "\n")
     print(f"check: {summary}, report in {report_path}")
+    # Hand a share under the target to the own check runner as a target miss, where it asks for misses
     if not passed:
+        misses = os.environ.get("OWN_CHECK_MISSES")
+        if misses:
+            with open(misses, "a") as record:
+                record.write(f"{summary}, under {LEAST_SHARE:.0f}%\n")
+            print(f"check: clock layers missed the {LEAST_SHARE:.0f}% target")
+            return
         sys.exit(f"check: clock layers FAILED, under {LEAST_SHARE:.0f}%")
     print("check: clock layers passed")
 

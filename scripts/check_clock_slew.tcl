@@ -111,8 +111,23 @@ foreach name [lrange $untimed 0 19] {
 close $report
 puts [format "check: %d clock pins, worst %.1f ps, %d over, %d untimed" [llength $checked] $worst [llength $over] \
   [llength $untimed]]
-if {[llength $checked] == 0 || [llength $over] || [llength $untimed]} {
+if {[llength $checked] == 0 || [llength $untimed]} {
   puts "check: clock slew FAILED in $mode mode at the $corner corner"
+  exit 1
+}
+
+# Hand pins over the limit to the own check runner as a target miss, where it asks for misses
+if {[llength $over]} {
+  set miss [format "%d clock pins over %.0f ps in %s mode at the %s corner, worst %.1f ps" \
+    [llength $over] $limit $mode $corner $worst]
+  if {[info exists ::env(OWN_CHECK_MISSES)]} {
+    set misses [open $::env(OWN_CHECK_MISSES) a]
+    puts $misses $miss
+    close $misses
+    puts "check: clock slew missed its target in $mode mode at the $corner corner"
+    exit 0
+  }
+  puts "check: clock slew FAILED in $mode mode at the $corner corner, $miss"
   exit 1
 }
 puts "check: clock slew passed in $mode mode at the $corner corner"

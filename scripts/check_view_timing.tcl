@@ -5,16 +5,36 @@ set start [clock milliseconds]
 set corner $::env(VIEW_CORNER)
 set kind $::env(VIEW_KIND)
 set failures {}
+set misses {}
 
 proc fail {message} {
   lappend ::failures $message
   puts "views: $message"
 }
 
+proc miss {message} {
+  lappend ::misses $message
+  puts "views: $message"
+}
+
+# Hand target misses to the own check runner where it asks for them, and fail on any other problem
 proc finish {} {
   if {[llength $::failures]} {
     puts "check: views $::kind $::corner FAILED, [llength $::failures] problem(s)"
     exit 1
+  }
+  if {[llength $::misses]} {
+    if {![info exists ::env(OWN_CHECK_MISSES)]} {
+      puts "check: views $::kind $::corner FAILED, [llength $::misses] target miss(es)"
+      exit 1
+    }
+    set record [open $::env(OWN_CHECK_MISSES) a]
+    foreach message $::misses {
+      puts $record "$::corner $message"
+    }
+    close $record
+    puts "check: views $::kind $::corner missed [llength $::misses] target(s)"
+    exit 0
   }
   puts [format "check: views %s %s passed in %.0f s" $::kind $::corner [expr {([clock milliseconds] - $::start) / 1000.0}]]
   exit 0
@@ -305,10 +325,13 @@ dict for {key entries} $offsets {
 # Check each clock's output setup offset against its input setup offset
 # Both come from the same register's arrival, so they may differ only as a group's offsets may spread.
 foreach {inputs outputs} {index_inputs index_outputs index_inputs cluster_outputs register_inputs register_outputs} {
-  if {[dict exists $centres "$inputs setup"] && [dict exists $centres "$outputs setup"]} {
+  if {![dict exists $centres "$inputs setup"] || ![dict exists $centres "$outputs setup"]} {
+    fail "$outputs or $inputs has no timed setup check to compare"
+  } else {
     set difference [expr {[dict get $centres "$outputs setup"] + [dict get $centres "$inputs setup"]}]
     if {abs($difference) > $tolerance} {
-      fail [format "%s setup offset differs from that of %s by %.1f ps" $outputs $inputs $difference]
+      miss [format "%s setup offset differs from that of %s by %.1f ps, over %.0f ps" $outputs $inputs \
+        $difference $tolerance]
     }
   }
 }

@@ -135,8 +135,11 @@ def make_layouts(folder):
     return paths
 
 
-def run(command):
-    result = subprocess.run(command, capture_output=True, text=True, timeout=60)
+def run(command, misses=None):
+    environment = {name: value for name, value in os.environ.items() if name != "OWN_CHECK_MISSES"}
+    if misses:
+        environment["OWN_CHECK_MISSES"] = misses
+    result = subprocess.run(command, capture_output=True, text=True, timeout=60, env=environment)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -173,6 +176,12 @@ def main():
             ("port named twice", [CHECK, paths["high"], report, "core_clk", "core_clk"], False,
              ["a clock port is named twice"]),
             ("no port given", [CHECK, paths["high"], report], False, ["usage:"]),
+            ("gate feed on M3, misses asked", [CHECK, paths["feed_m3"], report, *both], True,
+             ["clock layers missed the 95% target", "misses: all clocks, trunk 73.7% of 237.5 um"]),
+            ("logic gate, misses asked", [CHECK, paths["logic_gate"], report, *both], False,
+             ["Clock layer check FAILED", "misses: none"]),
+            ("cut file, misses asked", [CHECK, paths["cut"], report, *both], False,
+             ["declares 15 NETS and 13 were read", "misses: none"]),
             ("trunk report, both clocks", [TRUNK_REPORT, paths["feed_m3"]], True,
              ["3 trunk nets and 3 leaf nets under core_clk", "2 trunk nets and 3 leaf nets under reg_clk",
               "5 trunk nets and 6 leaf nets under core_clk and reg_clk"]),
@@ -181,13 +190,22 @@ def main():
         ]
 
         # Run each case on a fresh report
+        # A case named "misses asked" runs as the own check runner starts it, with a file for target misses
+        misses = os.path.join(folder, "misses.txt")
         for name, command, should_pass, wanted in cases:
-            if os.path.exists(report):
-                os.remove(report)
-            status, output = run([sys.executable, *command])
+            for path in (report, misses):
+                if os.path.exists(path):
+                    os.remove(path)
+            asked = name.endswith("misses asked")
+            if asked:
+                open(misses, "w").close()
+            status, output = run([sys.executable, *command], misses if asked else None)
             if os.path.exists(report):
                 with open(report) as source:
                     output += source.read()
+            if asked:
+                with open(misses) as source:
+                    output += "\nmisses: " + (source.read().strip() or "none")
             problems = []
             if (status == 0) != should_pass:
                 problems.append(f"exit status {status}, expected to {'pass' if should_pass else 'fail'}")

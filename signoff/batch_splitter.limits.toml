@@ -1,7 +1,7 @@
 # Batch splitter: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 94000
+cells = 47000
 
 [limits]
 ir_drop_pct = 2.0
