@@ -173,7 +173,9 @@ reset (see `Resets`_).
      -
      - chain outputs; 0 in the RTL, connected when the chains are stitched
 
-In functional use ``scan_en`` and ``scan_mode`` must be held at 0.
+Either clock may run at any frequency up to its rated one, in any ratio to
+the other, and the cycle counts of this page hold throughout. In functional
+use ``scan_en`` and ``scan_mode`` must be held at 0.
 
 Valid/ready handshakes
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -198,8 +200,9 @@ every beat of a draw.
 A beat starts a new draw when the beat before it had ``index_last`` set, when
 it is the first beat after a core reset, or when its ``index_draw_id`` differs
 from the one before. The last case means that the previous draw ended without
-``index_last``. The block then treats the previous draw as ended at its last
-beat, exactly as if that beat had carried ``index_last``.
+``index_last``. The block cuts that draw into the same batches as if its last
+beat had carried ``index_last``. A draw that ends without ``index_last`` ends
+when the next draw's first beat is taken, even when its last beat is short.
 
 When a draw ends, the one or two indices of an incomplete last triangle are
 dropped. They never reach a vertex list or a header, and they set the
@@ -223,6 +226,8 @@ The local index of a corner is the position of its index in the vertex list,
 counted from 0. Indices are compared as 32-bit values, so every 32-bit value
 is a vertex, including 0 and 0xFFFFFFFF.
 
+A batch opens at the second rising edge after the edge that takes the beat
+with its first triangle, or later when the block splits that beat or stalls.
 ``VERTEX_BOUND``, ``TRIANGLE_BOUND`` and the cluster enables are read when a
 batch opens and hold for that batch. A change made while a batch is open takes
 effect at the next batch that opens after the change has reached the core
@@ -237,12 +242,14 @@ opened on that cluster, and one more for each cycle in which
 ``clusterN_credit`` is high. A batch opens only on a cluster that is enabled
 in ``CONTROL``, has at least one credit and has a free queue slot. Among those
 the block picks the one with the most credits, and the lowest number on a tie.
-If none qualifies, the batch waits and the index port stalls.
+If none qualifies, the batch waits. The index port then stalls once it has
+taken the beat that holds the first triangle that needs a new batch, and at
+most two beats after it.
 
-A credit that would take the count above 16 is ignored and sets that
-cluster's credit-overflow bit in ``STATUS``. A credit and a batch opening on
-the same cluster in one cycle cancel. A credit is counted in the cycle after
-the one in which ``clusterN_credit`` is sampled high.
+A credit sampled high at one edge is added at the next. It cancels with an
+opening on that cluster at that edge, and batches that open from the edge
+after see it. A credit that would take the count above 16 is ignored and sets
+that cluster's credit-overflow bit in ``STATUS``.
 
 A cluster's queue has 16 slots. A slot is taken when a batch opens and freed
 when both of the cluster's ports have sent the batch's last word. Because a
@@ -336,6 +343,8 @@ The register port uses a four-phase request. You raise ``reg_req`` with
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and hold them until
 ``reg_ack`` is high. ``reg_ack`` rises at the second rising edge of
 ``reg_clk`` that samples ``reg_req`` high, and is high for exactly one cycle.
+After ``reg_rst_n`` rises, samples of ``reg_req`` count from the third rising
+edge of ``reg_clk``.
 A write takes effect at the edge that raises ``reg_ack``, and ``reg_rdata`` holds the
 register's value while ``reg_ack`` is high. You must then lower ``reg_req``
 for at least one cycle before the next request. ``reg_ack`` never waits for
@@ -378,14 +387,20 @@ A write to ``VERTEX_BOUND`` or ``TRIANGLE_BOUND`` takes the whole 32-bit
 so 0 gives the lower bound and 0x100 gives the upper one. A read returns the
 clamped value.
 
-With ``CONTROL`` at 0 no batch can open, so the index port stalls at the
-first triangle that needs a new batch. Batches already queued on a cluster
-that is disabled are still sent.
+With ``CONTROL`` at 0 no batch can open, so the index port stalls as
+described in `Cluster choice and sequence tag`_. Batches already queued on a
+cluster that is disabled are still sent.
 
 ``STATUS`` bits 3:0 are the credit-overflow errors of clusters 3 to 0 and bit
 4 is the incomplete-triangle error. The core reports each error to the
-register side through the status transfer. An error that arrives in the same
-cycle as a write that clears its bit stays set.
+register side through the status transfer. A credit overflow sets its bit
+within 10 ``reg_clk`` cycles and 5 ``core_clk`` cycles of the edge that
+samples the credit. An incomplete triangle sets its bit within 10 ``reg_clk``
+cycles and 6 ``core_clk`` cycles of the edge that takes the beat that ends its
+draw, or later when the block splits a beat or stalls. A read acknowledged
+after the bound shows the error unless a write has cleared it since. An error
+that reaches ``STATUS`` at the edge of a write that clears its bit stays set,
+so a clearing write acknowledged within the bound may or may not clear it.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -394,9 +409,11 @@ The core keeps its own copy of ``CONTROL``, ``VERTEX_BOUND`` and
 ``TRIANGLE_BOUND``. After each write to one of them, the register side sends
 all three to the core by a handshake across the clocks. The transfer takes at
 most 3 ``reg_clk`` cycles and 4 ``core_clk`` cycles from the write. A write
-made while a transfer is in flight changes the register at once, and its value
-is sent by a second transfer when the first ends, so the core always ends with
-the last values written. Writes in quick succession can reach the core as one
+made while a transfer is in flight changes the register at once. Its value is
+sent by a second transfer when the acknowledge of the first has returned to
+the register side, and reaches the core within 4 ``reg_clk`` cycles and 8
+``core_clk`` cycles from the write. The core therefore always ends with the
+last values written. Writes in quick succession can reach the core as one
 transfer. The core uses the values that it holds when a batch opens.
 
 Resets
@@ -404,8 +421,9 @@ Resets
 
 ``core_rst_n`` and ``reg_rst_n`` are asserted asynchronously and released
 through a synchronizer in their own domain. Each must be held low for at least
-one period of the slower clock of the mode: 5 ns in functional mode and 10 ns
-in scan mode. You can assert either reset alone, or both, at any time.
+one period of the slower clock of the mode, which is 5 ns in functional mode
+at the rated frequencies and 10 ns in scan mode. You can assert either reset
+alone, or both, at any time.
 
 While a reset is asserted, and from the moment that it falls, the handshake
 outputs of its domain are low: ``index_ready`` and every cluster ``valid`` for
@@ -421,7 +439,8 @@ sequence tag to 0, and forgets the draw in progress. The registers keep their
 values. When the register side sees the core reset end, it sends the whole
 configuration to the core unasked. ``index_ready`` stays low until that
 transfer has arrived, and rises within 4 ``reg_clk`` cycles and 6 ``core_clk``
-cycles of the rising edge of ``core_rst_n`` (about 27 ns in functional mode).
+cycles of the rising edge of ``core_rst_n`` (about 27 ns at the rated
+frequencies).
 The first beat after a core reset always starts a new draw, so the command
 processor must be reset with ``core_rst_n`` or restart from the first beat of
 a draw after it. Beats of a draw cut by the reset must not be sent again in
@@ -434,8 +453,12 @@ A register reset returns every register to its reset value and abandons a
 request in progress, which is not acknowledged and must be presented again.
 When the reset ends, the reset values are sent to the core like a write. The
 core goes on working meanwhile with the values that it held, and uses the
-reset values from the next batch that opens after they arrive. Errors that the
-core reported during the reset are sent again when it ends.
+reset values from the next batch that opens after they arrive.
+
+A status or configuration transfer under way when ``reg_rst_n`` falls may or
+may not complete. Errors whose report the core has not seen acknowledged are
+sent again after the reset, so an error that ``STATUS`` recorded just before
+the reset can show again after it.
 
 Both resets
 ~~~~~~~~~~~
@@ -468,8 +491,9 @@ credits returned as batches are taken.
      - one beat a cycle, one batch each 24 cycles
    * - batches that close on ``VERTEX_BOUND`` of 24
      - one batch each 12 cycles (two vertices a cycle)
-   * - first word of a batch at its ports
-     - within 10 cycles of the edge that takes its closing beat
+   * - first word of a batch on each of its two ports
+     - within 10 cycles of the edge that takes its closing beat, while beats
+       arrive no faster than the rates above
 
 With fewer clusters enabled, each cluster's single-port memories bound the
 rate, because each vertex or topology word is written once and read once
@@ -481,6 +505,9 @@ batch, the rates are one batch each 24 and 33 cycles. With two clusters the
 memories are exactly busy at the four-cluster rates, so the rates of the table
 are upper bounds that any stall on a cluster port lowers.
 
-The closing beat is the beat that holds the batch's last triangle. For a batch
-that closes because the next triangle does not fit, the closing beat is the
-one that holds that next triangle.
+The closing beat is the beat that holds the triangle that decides the close.
+That is the batch's last triangle, or for a batch that closes because the next
+triangle does not fit, that next triangle. When the deciding triangle spans
+two beats, the closing beat is the later one. For a batch that closes at the
+end of its draw, it is the draw's last beat, or the next draw's first beat
+when the draw ends without ``index_last``.
