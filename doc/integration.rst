@@ -9,9 +9,9 @@ own clock sets the bounds and the cluster enables.
 
 This page tells you how to place the block in the SoC. The ports, formats,
 registers and reset behaviour are specified in "Batch splitter interface", and
-the implementation is described in "Batch splitter plan". Figures that come
-from a layout run name the run in their row. Main run 4 is the last routed
-run, so its rows will change with the next one.
+the implementation is described in "Batch splitter plan". Every layout figure
+on this page is from main run 10, the layout with ``core_clk`` on the south
+edge and the scripted clock tree.
 
 The block at a glance
 ---------------------
@@ -27,9 +27,8 @@ Die                   RTL freeze         192.414 x 160.949 um (30,969 um2), lowe
 Core                  RTL freeze         188.352 x 156.600 um (29,496 um2), from (2.052, 2.160) to (190.404, 158.760) um
 Signal routing        flow settings      M2 to M7
 Supply grid           flow settings      rails on M1 and M2, straps on M5 to M9, supply pins on M9
-Starting utilization  main run 7         46.5% (standard cells and SRAMs after synthesis over the core)
-Cells                 main run 7         55,965 with the eight SRAMs after synthesis
-Power                 main run 8         55.8 mW at the typical corner with the workload's activity
+Starting utilization  synthesis          46.5% (standard cells and SRAMs over the core)
+Cells                 synthesis          55,965 with the eight SRAMs
 ====================  =================  ====================================================
 
 Pins
@@ -39,8 +38,8 @@ The index port is on the west edge and the cluster ports on the east edge,
 both on M4. The register port, both clocks, the resets and the scan ports are
 on the south edge on M5, west of the SRAM columns. ``core_clk`` sits alone at
 x = 81.516 um, in the 12 um channel at the west face of cluster 0's SRAM
-column, the point of the south edge nearest the centre of its loads (about
-98, 81 um) that no SRAM covers.
+column, the point of the south edge nearest the centre of its loads that no
+SRAM covers.
 
 Positions are pin centres from the die's lower-left corner, as y on the west
 and east edges and as x on the south edge. Each pin is 0.084 um
@@ -104,13 +103,9 @@ uses the same scheme in the other direction. Transitions are limited to 45 ps
 on clock pins and 70 ps on data pins at every corner.
 
 Port budgets count from the mean arrival of each clock at the block's port
-registers, so your clock tree must balance to that arrival.
-
-==========  ===========================================================================
-Run         Mean ``core_clk`` arrival at the port registers
-==========  ===========================================================================
-main run 8  354.7 ps at SS, 258.3 ps at TT, 208.9 ps at FF (read by ``make views``)
-==========  ===========================================================================
+registers, so your clock tree must balance to that arrival. The mean arrival
+of main run 10 at each corner is not recorded. ``make views`` prints it for
+both clocks as it writes the timing model of each corner.
 
 Resets
 ------
@@ -214,7 +209,8 @@ from the resets to the reset-gated outputs        both   false path   an asserte
 from ``scan_en``                                  func   bound        held at 0 in functional use, and left free so that hold on the scan
                                                                       links is repaired in the same session
 from ``scan_in`` and to ``scan_out``              func   bound        the tester holds ``scan_in`` still and ignores ``scan_out``
-``scan_mode`` and ``scan_en``                     shift  case 1       the tester holds both at 1 for the whole shift
+``scan_mode`` and ``scan_en``                     shift  case 1       the tester holds both at 1 for the whole shift, but see `Scan`_
+                                                                      before you time hold with it
 ================================================  =====  ===========  ==========================================
 
 The reset cut is safe only while the receivers are in reset together with the
@@ -224,8 +220,8 @@ the register master with ``reg_rst_n``.
 Supplies
 --------
 
-``VDD`` and ``VSS`` enter on M9 from bumps over the block. The block was
-checked with the SoC's bump pattern, in which each rail has 16 um pads on a
+``VDD`` and ``VSS`` enter on M9 from bumps over the block. The drop analysis
+uses the SoC's bump pattern, in which each rail has 16 um pads on a
 50 um grid and the ``VSS`` pads sit 25 um off the ``VDD`` pads in both
 directions. Place the block so that a ``VDD`` pad centre lies at (20, 20) um
 from its lower-left corner. The pads then fall at these centres:
@@ -244,16 +240,10 @@ join them to M6. Each pad feeds every strap of its rail under it, at the pad
 centre and 6 um either side.
 
 The static drop limit is 2% of the supply on each rail, at the workload's
-power with 2 mW for each SRAM. The block was judged against the whole 2% with
+power with 2 mW for each SRAM. The block is judged against the whole 2% with
 ideal supplies at the pads. The drop of the package, the bumps and the
 SoC's own grid comes on top of it and is not included, so budget it in the
-SoC.
-
-==========  ===========================================================================
-Run         Static drop
-==========  ===========================================================================
-main run 8  ``VSS`` 1.06% (7.4 mV), ``VDD`` 0.49% (3.4 mV)
-==========  ===========================================================================
+SoC. The static drop of main run 10 is not recorded.
 
 Scan
 ----
@@ -265,6 +255,13 @@ only, so it needs no lockup latch. To shift, hold ``scan_mode`` and
 reset synchronizers, and ``scan_en`` opens every clock gate and selects the
 scan input of every flop. In functional use both must be held at 0.
 
+With the kit's ICG Liberty, a case value of 1 on ``scan_en`` stops the clock
+at every gate in the timer. Time shift mode with ``scan_en`` left free, or
+remove the ``when`` condition of the gate's falling clock arc. Otherwise the
+registers behind the gates are unclocked, and their shift hold, including the
+check from ``scan_in`` to the first flop of each chain, is not made. The
+timer reports this only as unclocked warnings.
+
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. ``SDFH`` has only a QN
 output, so every stage passes on the inverse of what it holds. A chain of odd
 length therefore returns the complement of what was shifted in. The flow
@@ -272,13 +269,13 @@ writes the order of every chain (chain, position, clock, instance) to
 ``build/batch_splitter/scan_chains.tsv`` when it stitches them after the
 clock tree. Your pattern tool needs that file.
 
-=======  ========  ==========  ====================  ==========
-Chains   Clock     Flops       Output                Run
-=======  ========  ==========  ====================  ==========
-0 to 3   core_clk  1,232 each  same as input         main run 7
-4 to 7   core_clk  1,231 each  complement of input   main run 7
-8        reg_clk   102         same as input         main run 7
-=======  ========  ==========  ====================  ==========
+=======  ========  ==========  ====================
+Chains   Clock     Flops       Output
+=======  ========  ==========  ====================
+0 to 3   core_clk  1,232 each  same as input
+4 to 7   core_clk  1,231 each  complement of input
+8        reg_clk   102         same as input
+=======  ========  ==========  ====================
 
 Note that no mode times the capture cycle (``scan_mode`` at 1, ``scan_en`` at
 0), so capture must run at the shift period unless you time it in the SoC.
@@ -303,8 +300,7 @@ Cluster  Vertex SRAM (um)      Topology SRAM (um)      Orientation  Pins face
 
 Positions are lower-left corners. The instances are
 ``g_queue[N].u_cluster_queue.g_port[0].u_memory.u_macro`` for the vertex
-SRAM and ``g_port[1]`` for the topology SRAM. Main run 4 abutted the two
-SRAMs of each column, and the current floorplan parts them by 2.16 um.
+SRAM and ``g_port[1]`` for the topology SRAM.
 
 The SRAMs' Liberty is a typical view only. The SDC derates it by 10% each way,
 so every path through an SRAM is an estimate, and the SRAM power is only the
@@ -371,29 +367,25 @@ block flat, with the netlist and SPEF, or add the derates at the top.
 ``make derated-timing`` (also run by ``make signoff``) writes the derated
 setup report at SS: the worst path of each clock (``core_clk``, ``reg_clk``)
 in each mode, with every arc's delay without and with the derates, so that the
-aging derate can be seen on each cell arc. The layout's clock-layer report is
-the own check ``clock_layers``. Excerpts of both from main run 8 are in
-runs/derated_timing_main_8.txt and runs/signoff_main_8.txt.
+aging derate can be seen on each cell arc.
 
 Open items
 ----------
 
-``signoff/pending`` lists every check that the last whole sign-off run (main
-run 8) left open, each under its key with its figure and cause. As the file
-stands, every check of the sign-off tool passes, and one own check is open:
+Main run 10 misses three limits:
 
-=====================================  ============================================================
-Key                                    Figure
-=====================================  ============================================================
-``clock_layers``                       79.2% of the ``core_clk`` trunk on M6 and M7, target 95%
-=====================================  ============================================================
+===========================  =======  ==============================================================
+Check                        Limit    Main run 10
+===========================  =======  ==============================================================
+clock trunk on M6 and M7     95%      84.0% of 5,519 um for both clocks (``core_clk`` 84.0%,
+                                      ``reg_clk`` 85.7%)
+clock slew                   45 ps    63 clock pins over the limit at SS in both modes, worst
+                                      59.5 ps, and none at TT (44.8 ps) or FF (38.7 ps)
+SS view against the netlist  20 ps    20.1 ps between the setup offsets of the cluster outputs and
+                                      of the index inputs
+===========================  =======  ==============================================================
 
-The detailed router, reading the routed block back in the post-route slew ECO
-(``flow/eco.tcl``), reported 1,028 spacing violations on M1 to M3 on nets
-that the ECO did not touch, which the sign-off ``drc`` check does not find;
-runs/eco_3.rst counts them by layer. Each names a clock net that carries the
-tree builder's non-default rule of double spacing, and most lie between the
-base and the doubled spacing, so they break that rule and not the kit's. A
-top that reroutes inside the block would meet them too.
-
-The block meets the requirements in full only when the row is gone.
+The trunk share is set by the tree's 1,467 trunk pins, below each of which the
+router leaves 0.60 um of wire under M6. Every clock pin over 45 ps hangs on a
+``BUFx12f`` that drives eight ``ICGx8DC`` gates (about 46 fF). The views miss
+comes from the aging of the SS view (see `Views`_).
