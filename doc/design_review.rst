@@ -89,8 +89,9 @@ plusargs (``test=NAME``) and a run record by its file under runs/.
      - Each SRAM clock pin has its own strong leaf buffer; gates are ICGx4 with
        a buffer tree under them; the dont-use list is opened for the ICG and
        SDFH cells used.
-     - ``make signoff-checks``, check ``clock_slew`` (every clock pin, both
-       modes, every corner, routed layout), and the sign-off timing check;
+     - ``make signoff-checks``, checks ``clock_slew`` and ``clock_slew_ss``
+       (every clock pin, both modes, TT and FF, then SS, routed layout), and
+       the sign-off timing check;
        main run 8 (runs/main_8.rst) passes both, worst 36.4 ps at SS, 30.1
        ps at TT and 27.7 ps at FF
    * - R9
@@ -177,8 +178,8 @@ now covers it.
      - serious
      - ``flow/clone_gates.tcl`` gives each group of a wide gate's registers
        its own copy of the gate, placed at the group's centre.
-     - sign-off ``clocks`` (slew and port skew) and ``electrical``, own check
-       ``clock_slew``, on the final layout
+     - sign-off ``clocks`` (slew and port skew) and ``electrical``, own checks
+       ``clock_slew`` and ``clock_slew_ss``, on the final layout
    * - K3
      - One reset synchronizer in the west drove the valid outputs of all four
        cluster ports, 22.7 ps short at SS after global route.
@@ -252,7 +253,8 @@ now covers it.
      - minor
      - The post-tree step puts a BUFx16f at each clock port before the first
        parasitics estimate.
-     - own check ``clock_slew`` and sign-off ``clocks``, main runs 7 and 8
+     - own checks ``clock_slew`` and ``clock_slew_ss``, and sign-off
+       ``clocks``, main runs 7 and 8
    * - K12
      - The flow repaired hold against the functional SDC only, so shift-mode
        hold from ``scan_in[*]`` into the first flop of a chain missed by
@@ -371,11 +373,12 @@ run for that reading. Its findings and what covers each:
      - serious
      - Clock pins are repaired to 40 ps after the tree and twice on the
        global routes, and the repair may split a net behind a new buffer.
-     - own check ``clock_slew`` on main run 10's extracted layout, which
-       failed: 63 pins over 45 ps at SS, worst 59.5 ps, all under BUFx12f
+     - own check ``clock_slew_ss`` on main run 10's extracted layout, which
+       missed: 63 pins over 45 ps at SS, worst 59.5 ps, all under BUFx12f
        buffers that the repair put above eight gates each. Open, in
-       ``signoff/pending``; an ECO split of those nets left its new nets
-       unrouted and was taken back (runs/main_10.rst)
+       ``signoff/pending`` under ``clock_slew_ss`` and the sign-off slew
+       items at SS; an ECO split of those nets left its new nets unrouted
+       and was taken back (runs/main_10.rst)
    * - L3
      - Equal buffer counts do not make equal delays: gates, leaf buffers and
        SRAM buffers drive different loads.
@@ -431,7 +434,7 @@ run for that reading. Its findings and what covers each:
      - minor
      - One BUFx12f for each SRAM, at its pin face, drives the 25 fF pin and
        a few um of wire, about 28 fF, within about 36 ps at SS.
-     - own check ``clock_slew``; ``clock_tree_slow.rpt``
+     - own check ``clock_slew_ss``; ``clock_tree_slow.rpt``
 
 Surviving mutants
 -----------------
