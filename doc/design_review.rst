@@ -376,9 +376,10 @@ run for that reading. Its findings and what covers each:
      - own check ``clock_slew_ss`` on main run 10's extracted layout, which
        missed: 63 pins over 45 ps at SS, worst 59.5 ps, all under BUFx12f
        buffers that the repair put above eight gates each. Open, in
-       ``signoff/pending`` under ``clock_slew_ss`` and the sign-off slew
-       items at SS; an ECO split of those nets left its new nets unrouted
-       and was taken back (runs/main_10.rst)
+       ``signoff/pending`` under ``clock_slew_ss``. The sign-off ``clocks``
+       check, which holds register clock pins at TT, passes. An ECO split
+       of those nets left its new nets unrouted and was taken back
+       (runs/main_10.rst)
    * - L3
      - Equal buffer counts do not make equal delays: gates, leaf buffers and
        SRAM buffers drive different loads.
