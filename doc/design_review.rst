@@ -422,8 +422,8 @@ run for that reading. Its findings and what covers each:
        mean arrival.
      - moderate
      - The integration notes give the mean arrival at the port registers
-       at each corner, as read by ``make views``.
-     - ``make views`` on main run 10
+       at each corner, as the sign-off ``clocks`` check reads it.
+     - sign-off ``clocks`` on main run 10
    * - L9
      - The ``reg_clk`` tree is not described, and its share is unknown.
      - minor

@@ -29,6 +29,7 @@ Signal routing        flow settings      M2 to M7
 Supply grid           flow settings      rails on M1 and M2, straps on M5 to M9, supply pins on M9
 Starting utilization  synthesis          46.5% (standard cells and SRAMs over the core)
 Cells                 synthesis          55,965 with the eight SRAMs
+Power                 sign-off           57.0 mW at the typical corner with the workload's activity
 ====================  =================  ====================================================
 
 Pins
@@ -103,16 +104,16 @@ uses the same scheme in the other direction. Transitions are limited to 45 ps
 on clock pins and 70 ps on data pins at every corner.
 
 Port budgets count from the mean arrival of each clock at the block's port
-registers, so your clock tree must balance to that arrival. ``make views``
-prints it for both clocks as it writes the timing model of each corner, with
-the SDC's derates.
+registers, so your clock tree must balance to that arrival. The sign-off
+run's clock check reads it on its own extraction, midway between the early and
+late arrivals with the SDC's derates.
 
 ======  =================  ================
 Corner  ``core_clk`` (ps)  ``reg_clk`` (ps)
 ======  =================  ================
-SS      285.3              87.4
-TT      213.8              65.3
-FF      177.6              54.5
+SS      298.0              99.9
+TT      222.6              73.9
+FF      183.9              60.7
 ======  =================  ================
 
 Resets
@@ -251,7 +252,8 @@ The static drop limit is 2% of the supply on each rail, at the workload's
 power with 2 mW for each SRAM. The block is judged against the whole 2% with
 ideal supplies at the pads. The drop of the package, the bumps and the
 SoC's own grid comes on top of it and is not included, so budget it in the
-SoC. The static drop of main run 10 is not recorded.
+SoC. The sign-off run gives main run 10 a static drop of 0.49% (3.4 mV) on
+``VDD`` and 1.08% (7.5 mV) on ``VSS``.
 
 Scan
 ----

@@ -227,6 +227,91 @@ the likely cause. There was no time for a third attempt, so both commits were re
 run 10's. The fix at the source is a smaller load for a tap or split buffer
 that drives gates, or a split master of BUFx24.
 
+Rebuild and sign-off
+--------------------
+
+``make final`` rebuilt the run from an empty build folder at commit 7e0eaa6,
+whose flow inputs equal those of ce2cbda, in 1 h 52 min (stages at 8 threads,
+the detailed route at 12 and 15.4 GB). Every figure that the flow printed
+matched the first build: 15 ICGx4 and 501 ICGx8DC after cloning, the detailed
+router's violations pass by pass (21,589, 3,498, 2,489, 72, 4, 4, 0), the ECO's
+setup of +28.4 ps, and the 84.0% trunk. The builds were not compared byte for
+byte, since the first one was gone.
+
+``make signoff`` ran twice on that build. At commit 0e3f8ae, the first run
+with each own check's target misses kept apart from its other faults, every
+own check passed but three target misses, and the sign-off run passed every
+check except ``clocks``. That check failed on the pending row
+``batch_splitter:clocks:slew/*/SS`` alone: the sign-off tool holds register
+clock pins to 45 ps at TT only (worst 35.5 ps), so nothing failed under the
+row, and it was removed. The second run, at commit c9d1f0d, gave the same
+figures and (runs/signoff_main_10.txt):
+
+.. code-block:: text
+
+   check: clock_slew passed                      (TT 44.8 ps, FF 38.7 ps worst, both modes)
+   check: clock_slew_ss target missed, 63 clock pins over 45 ps in func mode at the slow corner, worst 59.5 ps
+   check: clock_slew_ss target missed, 63 clock pins over 45 ps in shift mode at the slow corner, worst 59.5 ps
+   check: clock_layers target missed, all clocks, trunk 84.0% of 5519.3 um on M6 and M7, under 95%
+   check: views passed
+   check: views_ss_offset target missed, ss cluster_outputs setup offset differs from that of
+          index_inputs by 20.1 ps, over 20 ps
+   SIGNOFF PASS batch_splitter: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Main run 10
+   * - Setup at SS, functional mode
+     - +28.4 ps (``cluster3_vertex_ready`` to a cluster 3 queue pointer)
+   * - Hold, worst of every mode and corner
+     - +3.8 ps at FF
+   * - Port register skew at SS
+     - 45.2 ps from the mean of 298.0 ps (limit 58.8 ps)
+   * - Clock slew at register clock pins, TT
+     - 35.5 ps
+   * - Data slew, worst corner
+     - 67.4 ps at SS
+   * - Static drop
+     - 0.49% on ``VDD``, 1.08% on ``VSS``
+   * - Power at TT, workload activity
+     - 57.0 mW
+   * - Cells, buffers and ties aside
+     - 49,459 (limit 70,500 for the planned 47,000); 55,957 after synthesis
+   * - Mutants
+     - 30 of 30, and 19 of 20 in control logic (one set aside)
+
+Each narrowed row was then shown to cover only its miss. The same checks ran
+on the final layout with one fault added to their input, from the
+project's checkout with ``signoff/pending`` as committed, through
+``scripts/own_check.sh`` in a scratch work area at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Fault added
+     - Result
+   * - ``clock_layers``
+     - the final DEF cut to half its bytes
+     - FAILED: ``cannot read the net _47290_``, with the row in place
+   * - ``clock_slew_ss``
+     - both mode SDCs with ``set_disable_timing`` on the leaf buffer
+       ``core_clk_leaf_0``
+     - FAILED: 18 clock pins untimed in shift mode, reported beside the 63
+       pins over 45 ps in functional mode as a target miss
+   * - ``views_ss_offset``
+     - the SS model without the pin ``index_valid``
+     - FAILED: ``the model has 915 of the netlist's 916 port bits``, with
+       spreads of 1,064 ps and 188 ps in the index inputs' offsets
+
+One weakness showed. With the leaf buffer disabled, its 18 flop clock pins
+read no slew in shift mode but a slew in functional mode, so the check counts
+a pin as unreached only where the timer gives it no slew at all. A disabled
+driver on a parasitic network can leave its loads with a small slew and pass
+them. The check was not changed.
+
 Not checked
 -----------
 

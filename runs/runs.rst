@@ -337,12 +337,14 @@ SRAMs.
      - ``main_9.rst``
    * - main-10
      - ``make final`` from the floorplan (commit ce2cbda): ``core_clk`` on
-       the south edge, both clock trees built by ``flow/clock_tree.tcl``;
-       then ``make signoff``. An ECO that split the clock nets over 42 ps
-       left its new nets unrouted twice and was taken back
-     - 0.0 (worst slack +28.4, flow report)
+       the south edge, both clock trees built by ``flow/clock_tree.tcl``.
+       An ECO that split the clock nets over 42 ps left its new nets
+       unrouted twice and was taken back. Rebuilt by ``make final`` from an
+       empty build folder at 7e0eaa6 with the same printed figures, then
+       ``make signoff`` at c9d1f0d: SIGNOFF PASS, three own targets missed
+     - 0.0 (worst slack +28.4, sign-off)
      - 0.0
-     - +3.8 / 0 (flow report)
+     - +3.8 / 0 (sign-off)
      - 0 at global route
      - 0 (router, also in the ECO route)
      - 57.2% after global route
