@@ -52,14 +52,15 @@ CTS_STAMP := $(call stamp,cts,$(PLACE_STAMP) $(CTS_INPUTS))
 GLOBAL_ROUTE_STAMP := $(call stamp,global_route,$(CTS_STAMP) $(ROUTE_INPUTS))
 GLOBAL_ROUTE_REPAIR_STAMP := $(call stamp,global_route_repair,$(GLOBAL_ROUTE_STAMP) flow/global_route_repair.tcl)
 ROUTE_STAMP := $(call stamp,route,$(GLOBAL_ROUTE_REPAIR_STAMP) $(ROUTE_INPUTS))
-ECO_STAMP := $(call stamp,eco,$(ROUTE_STAMP) $(SDC) $(SHIFT_SDC) flow/eco.tcl flow/eco_drc.tcl flow/eco_extract.tcl flow/eco_size.tcl)
+ECO_STAMP := $(call stamp,eco,$(ROUTE_STAMP) $(SDC) $(SHIFT_SDC) flow/eco.tcl flow/eco_drc.tcl flow/eco_extract.tcl flow/eco_size.tcl \
+  flow/eco_targets.mk)
 TIMING_STAMP := $(call stamp,timing_reports,$(SDC) flow/report_timing.tcl)
 
 # Database that the final stage takes: the routed one after the slew ECO
 FINAL_SOURCE := $(BUILD)/eco.odb
 
-# Slew target of the ECO, 4 ps under the 70 ps limit of the SDC
-ECO_SLEW_TARGET := 66
+# Slew targets of the ECO, in a file of their own so that the ECO's stamp follows them
+include flow/eco_targets.mk
 
 .PHONY: all synth floorplan global-place place cts global-route route eco final signoff signoff-checks views picture pictures \
   ci ci-flow ci-signoff coverage check-constraints check-floorplan adopt-build clean
@@ -137,11 +138,12 @@ $(BUILD)/routed.odb: $(BUILD)/global_route_repaired.odb $(ROUTE_STAMP)
 	$(ROUTE_STAGE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(STAGES)/5_route.odb $@
 
-# Swap the drivers of data pins whose routed slew is over the target, at 8 threads
+# Swap the drivers of data and clock pins whose routed slew is over its target, at 8 threads
 $(BUILD)/eco.odb: $(BUILD)/routed.odb $(ECO_STAMP)
 	@echo "flow: post-route slew ECO"
 	QT_QPA_PLATFORM=offscreen $(STAGE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_INPUT=$(CURDIR)/$< ECO_OUTPUT=$(CURDIR)/$@ ECO_SLEW_TARGET=$(ECO_SLEW_TARGET)
+	  ECO_INPUT=$(CURDIR)/$< ECO_OUTPUT=$(CURDIR)/$@ ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) \
+	  ECO_CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW_TARGET)
 
 # Final database, DEF and netlist, written before extraction, then parasitics
 # The kit has one set of extraction rules, so one SPEF serves every corner, whatever its name.

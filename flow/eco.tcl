@@ -1,12 +1,14 @@
 # Post-route slew ECO
 
-# Bring the data pins whose routed slew is over the target back under it by swapping their
-# drivers, on the routed database:
+# Bring the data and clock pins whose routed slew is over their targets back under them by swapping
+# their drivers, on the routed database:
 #   1. extract the routed database in a session of its own (flow/eco_extract.tcl);
 #   2. choose the swaps at the slow corner, in the functional and then the shift mode, each in a
-#      session of its own (flow/eco_size.tcl): a faster threshold voltage first, which keeps
-#      every wire, and one size up where the driver is already at the fastest;
-#   3. check hold through every swapped cell at the fast corner in both modes;
+#      session of its own (flow/eco_size.tcl): for a data pin's driver a faster threshold voltage
+#      first, which keeps every wire, and one size up where the driver is already at the fastest;
+#      for a clock pin's driver one size up at the same threshold voltage;
+#   3. check hold through every swapped cell at the fast corner in both modes, and the whole
+#      design's hold when a clock driver was swapped;
 #   4. apply the swaps here. Only when a cell changed size does the stage legalize it, with every
 #      other cell locked, route the nets on it again, and refill.
 # The routed slew of a long net can be a third above the global route's estimate (main run 7:
@@ -89,6 +91,13 @@ if {[dict size $resized]} {
     dict set original [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
   }
   remove_fillers
+  # A clock driver may stand fixed where the tree builder left it; a resized cell must be free to move
+  dict for {name inst} $resized {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      puts "eco: $name was [$inst getPlacementStatus], freed to legalize"
+      $inst setPlacementStatus PLACED
+    }
+  }
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $resized [$inst getName]]} {

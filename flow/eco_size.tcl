@@ -6,7 +6,11 @@
 # faster threshold voltage of the same cell (R, then L, then SL). The flavors of a cell share their
 # layout but for the implant layers, so the routed wires stay as they are. A driver already at the
 # fastest flavor goes one size up in its family instead, which needs a legal place and new wires
-# for its nets. At the fast corner the session only checks hold through every swapped cell.
+# for its nets. The driver of each clock pin whose slew is over ECO_CLOCK_SLEW_TARGET goes one size
+# up in its family at the same threshold voltage, so that the tree's cells keep one flavor and their
+# delays track from corner to corner, and only at the largest size to a faster flavor. At the fast
+# corner the session checks hold through every swapped data cell, and the whole design's hold once a
+# clock cell was swapped, since that moves the clock of every register below it.
 # Each corner and mode is timed in a session of its own, as sign-off does, so that the SDC's
 # derates follow the corner.
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -162,17 +166,57 @@ proc data_pins_over {limit} {
   return [lsort -real -decreasing -index 0 $over]
 }
 
+# Return the clock pins over a slew, worst first, as {slew pin driver} triples
+# Every load pin of a clock net counts, clock gates' and buffers' inputs as well as registers'.
+proc clock_pins_over {limit} {
+  set over {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    foreach name $loads {
+      set slew [get_property [sta::find_pin $name] slew_max]
+      if {$slew > $limit} {
+        lappend over [list $slew $name $driver]
+      }
+    }
+  }
+  return [lsort -real -decreasing -index 0 $over]
+}
+
+# Print the pins over a target before or after the swaps
+proc report_over {label what over target when} {
+  puts [format "eco: %s: %d %s pins over %.1f ps %s, worst %s" $label [llength $over] $what $target $when \
+    [expr {[llength $over] ? [format "%.1f ps at %s" {*}[lrange [lindex $over 0] 0 1]] : "none"}]]
+}
+
 if {$corner eq "slow"} {
   set target $::env(ECO_SLEW_TARGET)
-  set before [data_pins_over $target]
-  puts [format "eco: %s: %d data pins over %.1f ps before the round, worst %s" $label [llength $before] $target \
-    [expr {[llength $before] ? [format "%.1f ps at %s" {*}[lrange [lindex $before 0] 0 1]] : "none"}]]
+  set clock_target $::env(ECO_CLOCK_SLEW_TARGET)
+  report_over $label data [data_pins_over $target] $target "before the round"
+  report_over $label clock [clock_pins_over $clock_target] $clock_target "before the round"
 
   # One step for each driver a round, so that each step is timed before the next
   for {set round 1} {$round <= 4} {incr round} {
     set chosen {}
+    set entries {}
     foreach entry [data_pins_over $target] {
-      lassign $entry slew pin inst
+      lappend entries [list data {*}$entry]
+    }
+    foreach entry [clock_pins_over $clock_target] {
+      lappend entries [list clock {*}$entry]
+    }
+    foreach entry $entries {
+      lassign $entry net_kind slew pin inst
       if {$inst eq ""} {
         puts [format "eco:   %.1f ps at %s, driven by a port, not changed" $slew $pin]
         continue
@@ -187,11 +231,20 @@ if {$corner eq "slow"} {
         dict set chosen $name {}
         continue
       }
-      set kind vt
-      set new [faster_flavor $master]
-      if {$new eq ""} {
+      if {$net_kind eq "data"} {
+        set kind vt
+        set new [faster_flavor $master]
+        if {$new eq ""} {
+          set kind size
+          set new [larger_size $master]
+        }
+      } else {
         set kind size
         set new [larger_size $master]
+        if {$new eq ""} {
+          set kind vt
+          set new [faster_flavor $master]
+        }
       }
       if {$new eq ""} {
         puts [format "eco:   %.1f ps at %s, driver %s (%s) has no faster flavor or larger size" $slew $pin $name \
@@ -225,9 +278,8 @@ if {$corner eq "slow"} {
   }
 
   # Report what is left and write the swaps
-  set after [data_pins_over $target]
-  puts [format "eco: %s: %d data pins over %.1f ps after the swaps, worst %s" $label [llength $after] $target \
-    [expr {[llength $after] ? [format "%.1f ps at %s" {*}[lrange [lindex $after 0] 0 1]] : "none"}]]
+  report_over $label data [data_pins_over $target] $target "after the swaps"
+  report_over $label clock [clock_pins_over $clock_target] $clock_target "after the swaps"
   set channel [open $::env(ECO_SWAPS) w]
   dict for {name entry} $swaps {
     puts $channel [list $name {*}$entry]
@@ -237,9 +289,15 @@ if {$corner eq "slow"} {
 } else {
   # Hold through each swapped cell, and the worst hold of the design
   set worst_swapped 1e9
+  set clock_swaps 0
   dict for {name entry} $swaps {
     foreach iterm [[$block findInst $name] getITerms] {
       if {![$iterm isOutputSignal]} {
+        continue
+      }
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        incr clock_swaps
+        puts [format "eco:   %s %s: clock driver" $name [lindex $entry 1]]
         continue
       }
       set slack [get_property [sta::find_pin "$name/[[$iterm getMTerm] getName]"] slack_min]
@@ -254,5 +312,8 @@ if {$corner eq "slow"} {
   puts [format "eco: %s: hold %.1f ps, %.1f ps through the swapped cells" $label $worst $worst_swapped]
   if {$worst_swapped < 0} {
     error "eco: a swapped cell misses hold in the $label"
+  }
+  if {$clock_swaps && $worst < 0} {
+    error "eco: the design misses hold in the $label after $clock_swaps clock drivers were swapped"
   }
 }
