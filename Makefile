@@ -53,7 +53,7 @@ GLOBAL_ROUTE_STAMP := $(call stamp,global_route,$(CTS_STAMP) $(ROUTE_INPUTS))
 GLOBAL_ROUTE_REPAIR_STAMP := $(call stamp,global_route_repair,$(GLOBAL_ROUTE_STAMP) flow/global_route_repair.tcl)
 ROUTE_STAMP := $(call stamp,route,$(GLOBAL_ROUTE_REPAIR_STAMP) $(ROUTE_INPUTS))
 ECO_STAMP := $(call stamp,eco,$(ROUTE_STAMP) $(SDC) $(SHIFT_SDC) flow/eco.tcl flow/eco_drc.tcl flow/eco_extract.tcl flow/eco_size.tcl \
-  flow/eco_targets.mk)
+  flow/eco_route.tcl flow/eco_targets.mk)
 TIMING_STAMP := $(call stamp,timing_reports,$(SDC) flow/report_timing.tcl)
 
 # Database that the final stage takes: the routed one after the slew ECO

@@ -287,7 +287,10 @@ now covers it.
        swaps the driver of each data pin over 66 ps at SS for its faster
        threshold voltage (the same layout, so no wire changes), or one size
        up with a new route of its nets where it is at SLVT already, and
-       checks hold through every swapped cell at FF.
+       checks hold through every swapped cell at FF. It also takes the
+       driver of each clock pin over 41 ps at SS one size up, and then to a
+       faster threshold voltage, and checks the whole design's hold at FF
+       after such a swap.
      - sign-off ``electrical``; ``make eco`` in main run 8 (runs/eco_3.rst)
    * - K15
      - The clock layer check took the clock gate that drives a net for one

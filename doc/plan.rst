@@ -450,10 +450,12 @@ because main run 6, repaired to the limit, ended with 477 pins between 70 and
 111 ps. Clock pins are repaired to 40 ps against 45, once on placement
 estimates after the tree and twice on the global routes, whose parasitics
 come closer to the routed wires. After the route, the slew ECO stage takes
-every data pin over 66 ps at SS on the extracted layout, 4 ps under the limit:
-in main run 7 the routed slew of nets over 45 um was a median 1.07 times
-their global-route estimate and up to 1.46 times, which no margin before the
-route covers without buffering thousands of nets (runs/eco_3.rst).
+every data pin over 66 ps and every clock pin over 41 ps at SS on the
+extracted layout, each 4 ps under its limit: in main run 7 the routed slew of
+nets over 45 um was a median 1.07 times their global-route estimate and up to
+1.46 times, which no margin before the route covers without buffering
+thousands of nets (runs/eco_3.rst). A clock pin's driver goes one size up at
+the same threshold voltage, and to a faster one only at the largest size.
 
 Floorplan
 ---------

@@ -154,48 +154,49 @@ if {[dict size $resized]} {
     error "eco: another detailed router is running"
   }
 
-  # Route the destroyed nets to the router's end
-  # The clock trees carry no non-default rule, so the router reads the routed nets back as it left
-  # them. With the tree builder's double-spacing rule on the clock nets, main run 7's database read
-  # back with about a thousand violations on untouched clock nets, and the stage had to stop the
-  # router after its first passes (runs/eco_3.rst). The stage fails if any violation names a net of
-  # a resized cell or lies within 1 um of the box of its pins; the sign-off drc and routing checks
-  # judge the layout.
-  set drc_report [file join $::env(REPORTS_DIR) eco_route_drc.rpt]
-  detailed_route -output_drc $drc_report -verbose 1
-  if {![design_is_routed]} {
-    error "eco: the design has unrouted nets"
-  }
-  # The rerouted nets, and the box of each net's pins grown by 1 um, in microns
-  set edited {}
-  set regions {}
-  dict for {name inst} $resized {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set edited [string map {\\ {}} [$net getName]] 1
-        set box [$net getTermBBox]
-        lappend regions [list [expr {[to_microns [$box xMin]] - 1}] [expr {[to_microns [$box yMin]] - 1}] \
-          [expr {[to_microns [$box xMax]] + 1}] [expr {[to_microns [$box yMax]] + 1}]]
+  # Route in a session of its own, again where the router finds a pin without an access point
+  # The database with the resized cells' nets guided and unrouted is written for flow/eco_route.tcl.
+  # On a routed database the router can stop partway with DRT-1231, a pin without an access point,
+  # on a net that the ECO did not touch (main run 11, an SI pin two rows from a resized clock
+  # buffer). The stage then names that pin to a new session, which destroys the wires of its net
+  # inside an incremental global route, and routes again from the same database, up to three times.
+  set unrouted [file join $work unrouted.odb]
+  write_db $unrouted
+  set resized_file [file join $work resized.txt]
+  set channel [open $resized_file w]
+  puts $channel [join [dict keys $resized] \n]
+  close $channel
+  set pins_file [file join $work access_pins.txt]
+  close [open $pins_file w]
+  set pins {}
+  for {set attempt 1} {1} {incr attempt} {
+    set log [file join $work route_$attempt.log]
+    if {![catch {session $::env(FLOW_DIR)/eco_route.tcl $log ECO_ROUTE_INPUT $unrouted ECO_RESIZED $resized_file \
+                   ECO_ACCESS_PINS $pins_file} message]} {
+      break
+    }
+    set found {}
+    foreach line [split [exec cat $log] \n] {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+        lappend found $pin
       }
     }
+    if {![llength $found] || $attempt > 3} {
+      error "eco: the route failed in attempt $attempt: $message"
+    }
+    foreach pin $found {
+      if {$pin in $pins} {
+        error "eco: the router again found no access point for $pin"
+      }
+      lappend pins $pin
+      puts "eco: attempt $attempt: no access point for $pin, its net is routed anew"
+    }
+    set channel [open $pins_file w]
+    puts $channel [join $pins \n]
+    close $channel
   }
-  lassign [router_violations $drc_report $edited $regions] violations touching kinds
-  dict for {name count} $kinds {
-    puts "eco: router report: $count $name"
-  }
-  puts "eco: $violations router violations after the route, $touching on or beside the [dict size $edited] rerouted nets"
-  if {$touching} {
-    error "eco: $touching router violations on or beside rerouted nets, see $drc_report"
-  }
-  if {[check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]]} {
-    error "eco: antenna violations after the route"
-  }
-
-  # Fill, as the flow's own fill step does after its route
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-  global_connect
+  puts "eco: routed in attempt $attempt"
+} else {
+  write_db $::env(ECO_OUTPUT)
 }
-write_db $::env(ECO_OUTPUT)
 puts "eco: done in [expr {([clock seconds] - $start) / 60}] min"

@@ -128,7 +128,7 @@ You need the tools of this machine: Verilator, Icarus Verilog, Yosys (with
 |---|---|
 | `make ci` | the test command: the tests of the clock layer check and of the own check runner, the sign-off tool's lock, design, bench and mutant checks, the RTL coverage check, the flow through global placement with its constraint and floorplan checks, and an early sign-off run on the placed design |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement, with the timing reports |
-| `make eco` | the post-route slew ECO on the routed database (`flow/eco.tcl`): drivers of data pins over 66 ps at SS go to a faster threshold voltage, or one size up with a new route of their nets |
+| `make eco` | the post-route slew ECO on the routed database (`flow/eco.tcl`): drivers of data pins over 66 ps at SS go to a faster threshold voltage, or one size up with a new route of their nets; drivers of clock pins over 41 ps at SS go one size up, and to a faster threshold voltage only at the largest size |
 | `make final` | the clock tree with the scan chains, routing, the slew ECO, fill, extraction and GDS, with the timing reports |
 | `make signoff` | everything to GDS, the own checks of the final layout (`make signoff-checks`, each run whatever the others give), then the whole sign-off run with `--record`, and a table of every check; it fails if an own check fails outside `signoff/pending` or the run is neither PASS nor OPEN |
 | `make derated-timing` | the derated setup report at SS in `build/batch_splitter/reports/derated_setup_ss.rpt`: the worst path of each clock and mode with the derate on each arc |
