@@ -54,10 +54,11 @@ GLOBAL_ROUTE_REPAIR_STAMP := $(call stamp,global_route_repair,$(GLOBAL_ROUTE_STA
 ROUTE_STAMP := $(call stamp,route,$(GLOBAL_ROUTE_REPAIR_STAMP) $(ROUTE_INPUTS))
 ECO_STAMP := $(call stamp,eco,$(ROUTE_STAMP) $(SDC) $(SHIFT_SDC) flow/eco.tcl flow/eco_drc.tcl flow/eco_extract.tcl flow/eco_size.tcl \
   flow/eco_route.tcl flow/eco_targets.mk)
+ECO_VT_STAMP := $(call stamp,eco_vt,$(ECO_STAMP) flow/eco_vt.tcl flow/eco_vt_size.tcl)
 TIMING_STAMP := $(call stamp,timing_reports,$(SDC) flow/report_timing.tcl)
 
-# Database that the final stage takes: the routed one after the slew ECO
-FINAL_SOURCE := $(BUILD)/eco.odb
+# Database that the final stage takes: the routed one after both slew rounds
+FINAL_SOURCE := $(BUILD)/eco_vt.odb
 
 # Slew targets of the ECO, in a file of their own so that the ECO's stamp follows them
 include flow/eco_targets.mk
@@ -75,7 +76,7 @@ cts: $(BUILD)/cts.odb $(REPORTS)/cts_setup.rpt $(REPORTS)/cts_hold.rpt $(REPORTS
   $(REPORTS)/clock_tree_fast.rpt
 global-route: $(BUILD)/global_route_repaired.odb $(REPORTS)/global_route_setup.rpt $(REPORTS)/global_route_hold.rpt
 route: $(BUILD)/routed.odb
-eco: $(BUILD)/eco.odb
+eco: $(BUILD)/eco_vt.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds $(REPORTS)/final_setup.rpt $(REPORTS)/final_hold.rpt
 
 # Synthesize
@@ -142,6 +143,13 @@ $(BUILD)/routed.odb: $(BUILD)/global_route_repaired.odb $(ROUTE_STAMP)
 $(BUILD)/eco.odb: $(BUILD)/routed.odb $(ECO_STAMP)
 	@echo "flow: post-route slew ECO"
 	QT_QPA_PLATFORM=offscreen $(STAGE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=$(CURDIR)/$< ECO_OUTPUT=$(CURDIR)/$@ ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) \
+	  ECO_CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW_TARGET)
+
+# Take the pins that the ECO's new routes left over their targets by flavor swaps alone, at 8 threads
+$(BUILD)/eco_vt.odb: $(BUILD)/eco.odb $(ECO_VT_STAMP)
+	@echo "flow: post-route slew round by threshold voltage"
+	QT_QPA_PLATFORM=offscreen $(STAGE) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt \
 	  ECO_INPUT=$(CURDIR)/$< ECO_OUTPUT=$(CURDIR)/$@ ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) \
 	  ECO_CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW_TARGET)
 
@@ -421,7 +429,7 @@ signoff: final
 adopt-build:
 	@echo "flow: taking the build in $(BUILD) as up to date"
 	touch -c -d "@$$(date +%s.%N)" $(addprefix $(BUILD)/,synth.v synth.odb floorplan.odb global_placed.odb placed.odb \
-	  cts.odb global_routed.odb global_route_repaired.odb routed.odb eco.odb final.def final.v final.spef final.odb final.gds) \
+	  cts.odb global_routed.odb global_route_repaired.odb routed.odb eco.odb eco_vt.odb final.def final.v final.spef final.odb final.gds) \
 	  $(wildcard $(REPORTS)/*.rpt) $(MODEL_SDC) $(VIEW_FILES)
 
 clean:
