@@ -376,13 +376,17 @@ run for that reading. Its findings and what covers each:
      - serious
      - Clock pins are repaired to 40 ps after the tree and twice on the
        global routes, and the repair may split a net behind a new buffer.
-     - own check ``clock_slew_ss`` on main run 10's extracted layout, which
-       missed: 63 pins over 45 ps at SS, worst 59.5 ps, all under BUFx12f
-       buffers that the repair put above eight gates each. Open, in
-       ``signoff/pending`` under ``clock_slew_ss``. The sign-off ``clocks``
-       check, which holds register clock pins at TT, passes. An ECO split
-       of those nets left its new nets unrouted and was taken back
-       (runs/main_10.rst)
+       After the route, the ECO takes the driver of each clock pin over
+       41 ps at SS one size up, and then to SLVT; a second round by
+       threshold voltage alone follows on the ECO's rerouted database.
+     - own checks ``clock_slew`` and ``clock_slew_ss`` on main run 11's
+       extracted layout (runs/main_11.rst): 10 pins over 45 ps at SS, worst
+       48.3 ps, 1 at FF (45.1 ps), none at TT (44.7 ps). Not met at SS and FF:
+       known issues in the README under the sign-off items
+       ``batch_splitter:electrical:slew/func/SS``, ``slew/shift/SS``,
+       ``slew/func/FF`` and ``slew/shift/FF``, which the sign-off tool on this
+       machine passes. On main run 10 it missed
+       with 63 pins over 45 ps at SS, worst 59.5 ps
    * - L3
      - Equal buffer counts do not make equal delays: gates, leaf buffers and
        SRAM buffers drive different loads.

@@ -10,8 +10,8 @@ own clock sets the bounds and the cluster enables.
 This page tells you how to place the block in the SoC. The ports, formats,
 registers and reset behaviour are specified in "Batch splitter interface", and
 the implementation is described in "Batch splitter plan". Every layout figure
-on this page is from main run 10, the layout with ``core_clk`` on the south
-edge and the scripted clock tree.
+on this page is from main run 11, the layout with ``core_clk`` on the south
+edge, the scripted clock tree and the post-route clock driver swaps.
 
 The block at a glance
 ---------------------
@@ -29,7 +29,7 @@ Signal routing        flow settings      M2 to M7
 Supply grid           flow settings      rails on M1 and M2, straps on M5 to M9, supply pins on M9
 Starting utilization  synthesis          46.5% (standard cells and SRAMs over the core)
 Cells                 synthesis          55,965 with the eight SRAMs
-Power                 sign-off           57.0 mW at the typical corner with the workload's activity
+Power                 sign-off           57.1 mW at the typical corner with the workload's activity
 ====================  =================  ====================================================
 
 Pins
@@ -111,9 +111,9 @@ late arrivals with the SDC's derates.
 ======  =================  ================
 Corner  ``core_clk`` (ps)  ``reg_clk`` (ps)
 ======  =================  ================
-SS      298.0              99.9
-TT      222.6              73.9
-FF      183.9              60.7
+SS      297.7              99.9
+TT      222.7              73.9
+FF      184.3              60.7
 ======  =================  ================
 
 Resets
@@ -252,7 +252,7 @@ The static drop limit is 2% of the supply on each rail, at the workload's
 power with 2 mW for each SRAM. The block is judged against the whole 2% with
 ideal supplies at the pads. The drop of the package, the bumps and the
 SoC's own grid comes on top of it and is not included, so budget it in the
-SoC. The sign-off run gives main run 10 a static drop of 0.49% (3.4 mV) on
+SoC. The sign-off run gives main run 11 a static drop of 0.49% (3.4 mV) on
 ``VDD`` and 1.08% (7.5 mV) on ``VSS``.
 
 Scan
@@ -382,20 +382,23 @@ aging derate can be seen on each cell arc.
 Open items
 ----------
 
-Main run 10 misses three limits:
+Main run 11 misses three limits:
 
 ===========================  =======  ==============================================================
-Check                        Limit    Main run 10
+Check                        Limit    Main run 11
 ===========================  =======  ==============================================================
-clock trunk on M6 and M7     95%      84.0% of 5,519 um for both clocks (``core_clk`` 84.0%,
+clock trunk on M6 and M7     95%      83.6% of 5,551 um for both clocks (``core_clk`` 83.5%,
                                       ``reg_clk`` 85.7%)
-clock slew                   45 ps    63 clock pins over the limit at SS in both modes, worst
-                                      59.5 ps, and none at TT (44.8 ps) or FF (38.7 ps)
+clock slew                   45 ps    10 clock pins over the limit at SS in both modes, worst 48.3 ps,
+                                      and 1 at FF (45.1 ps); TT passes (44.7 ps)
 SS view against the netlist  20 ps    20.1 ps between the setup offsets of the cluster outputs and
                                       of the index inputs
 ===========================  =======  ==============================================================
 
 The trunk share is set by the tree's 1,467 trunk pins, below each of which the
-router leaves 0.60 um of wire under M6. Every clock pin over 45 ps hangs on a
-``BUFx12f`` that drives eight ``ICGx8DC`` gates (about 46 fF). The views miss
-comes from the aging of the SS view (see `Views`_).
+router leaves about 0.6 um of wire under M6. The clock pins over 45 ps are
+gate clock pins below ``BUFx24`` buffers that the post-route ECO resized: the
+rerouted nets between a buffer and its eight gates carry up to 600 ohm. The
+sign-off tool on this machine passes its slew items for these pins; the
+figures are the block's own clock slew check, which reads every tree pin. The
+views miss comes from the aging of the SS view (see `Views`_).

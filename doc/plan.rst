@@ -455,7 +455,10 @@ extracted layout, each 4 ps under its limit: in main run 7 the routed slew of
 nets over 45 um was a median 1.07 times their global-route estimate and up to
 1.46 times, which no margin before the route covers without buffering
 thousands of nets (runs/eco_3.rst). A clock pin's driver goes one size up at
-the same threshold voltage, and to a faster one only at the largest size.
+the same threshold voltage, and to a faster one only at the largest size. A
+resized cell is legalized and its nets are routed anew, so a second round, by
+threshold voltage alone, follows on the ECO's database with its own
+extraction; it moves no cell and no wire (runs/main_11.rst).
 
 Floorplan
 ---------

@@ -349,6 +349,20 @@ SRAMs.
      - 0 (router, also in the ECO route)
      - 57.2% after global route
      - ``main_10.rst``
+   * - main-11
+     - main run 10 rebuilt to the route from an empty build folder (same
+       printed figures), then the ECO with clock drivers resized (commit
+       c3cabf4: 12 buffers to ``BUFx24``, routed in a second attempt after
+       DRT-1231) and a round by threshold voltage (8c76203: 4 buffers to
+       SLVT); ``make signoff`` at d6fe837: sign-off run SIGNOFF PASS, own
+       clock slew checks failed (10 pins over 45 ps at SS, 1 at FF)
+     - 0.0 (worst slack +29.0, sign-off)
+     - 0.0
+     - +1.8 / 0 (sign-off)
+     - 0 at global route
+     - 0 (router, also in the ECO route)
+     - 57.3% (sign-off)
+     - ``main_11.rst``
 
 place-1 was repeated with the same results (``place_1.rst``). Between place-0
 and place-1 only the functional SDC changed: its false paths

@@ -10,7 +10,7 @@ enables. The block is built on ASAP7 at 850 MHz for an automotive mission
 profile, so it closes with end-of-life aging and tightened slew on top of the
 kit.
 
-![Routed block, main run 10, with core_clk on the south edge and the scripted clock tree](runs/main_10_layout.png)
+![Routed block, main run 11, with core_clk on the south edge and the scripted clock tree](runs/main_11_layout.png)
 
 ## Targets and results
 
@@ -20,11 +20,13 @@ stage for each cluster valid output (main run 5). Release 1.0 is main run 9 (run
 rebuilt main run 8's layout byte for byte from an empty build folder with the flow of commit ba1d32e,
 and `make signoff` at commit d949609 ended in SIGNOFF PASS, as did `--release` on the same build.
 
-Main run 10 (runs/main_10.rst) has `core_clk` on the south edge and the scripted clock trees. The
-figures in its column come from `make final` from an empty build folder at commit 7e0eaa6 (flow
-inputs as at ce2cbda and at HEAD) and `make signoff` on that build at commit c9d1f0d.
+Main run 11 (runs/main_11.rst) is main run 10 (`core_clk` on the south edge, the scripted clock
+trees) with clock drivers swapped after the route. Its build started from an empty build folder:
+the stages to the detailed route ran at commit 395dd58, the ECO at c3cabf4, and the round by
+threshold voltage and the final stage at 8c76203, each with the flow inputs of HEAD. The figures in
+its column come from that build and `make signoff` on it at commit d6fe837.
 
-| Target | Specification | Release 1.0 (main run 9) | Main run 10 |
+| Target | Specification | Release 1.0 (main run 9) | Main run 11 |
 |---|---|---|---|
 | Cycles a triangle-bound batch (four clusters) | at most 24 | 24.00 | 24.00 |
 | Cycles a vertex-bound batch (four clusters) | at most 16 | 12.00 (batches of 24 vertices) | 12.00 |
@@ -34,16 +36,16 @@ inputs as at ce2cbda and at HEAD) and `make signoff` on that build at commit c9d
 | Pins | index west, cluster east, register port and clocks south | `core_clk` on the north edge | every pin on its edge, `core_clk` south at x = 81.516 um |
 | Standard cells | about 47,000 (size limit 70,500) | 55,957 after synthesis | 49,459 buffers and ties aside, 55,957 after synthesis |
 | Starting utilization and outline | 48% at about 1.2:1, die at most 30,970 um2 | die 192.414 x 160.949 um, core 29,496 um2 | same outline |
-| Setup at SS, aging derate | WNS 0 | +11.6 ps | +28.4 ps |
-| Hold, every mode, FF to SS | 0 | +5.5 ps | +3.8 ps at FF |
-| Port skew | within 58.8 ps of the mean | passed | 45.2 ps at SS |
+| Setup at SS, aging derate | WNS 0 | +11.6 ps | +29.0 ps |
+| Hold, every mode, FF to SS | 0 | +5.5 ps | +1.8 ps at FF |
+| Port skew | within 58.8 ps of the mean | passed | 44.9 ps at SS |
 | Clock slew, register clock pins at TT (sign-off) | 45 ps | passed | 35.5 ps |
-| Clock slew, every tree pin, every corner (own check) | 45 ps | 36.4 ps worst at SS | 59.5 ps at SS, 63 pins over (44.8 at TT, 38.7 at FF) |
+| Clock slew, every tree pin, every corner (own check) | 45 ps | 36.4 ps worst at SS | 48.3 ps at SS, 10 pins over; 45.1 ps at FF, 1 pin over; 44.7 ps at TT (main run 10: 59.5 ps at SS, 63 pins over) |
 | Data slew | 70 ps | 67.6 ps worst at SS | 67.4 ps at SS |
-| Clock trunk on M6 and M7, above the leaf level | 95% | 79.2% of `core_clk` under the earlier rule | 84.0% of 5,519 um, both clocks (1,467 trunk pins) |
+| Clock trunk on M6 and M7, above the leaf level | 95% | 79.2% of `core_clk` under the earlier rule | 83.6% of 5,551 um, both clocks (1,467 trunk pins) |
 | SLVT share | at most 25% | 10.0% | 10.0% |
 | Static IR drop | 2% a rail | passed | 1.08% on VSS, 0.49% on VDD |
-| Power at TT, workload activity | (reported) | 55.8 mW | 57.0 mW |
+| Power at TT, workload activity | (reported) | 55.8 mW | 57.1 mW |
 | DRC, LVS, routing, equivalence, RTL match, crossings | clean | passed | passed |
 
 This block is one level, so the sign-off tool's flat timing across a hierarchy has nothing to judge,
@@ -56,16 +58,17 @@ commit ba1d32e, signed off by the recorded sign-off run at commit d949609. Every
 tool passes, but the block is not signed off against the whole statement of work: its clock trunk
 requirement (95% on M6 and M7) is not met.
 
-Main run 10 is the layout that make builds at HEAD. Its `make signoff` at commit c9d1f0d passed:
-the sign-off run ended in SIGNOFF PASS with every check passed (runs/signoff_main_10.txt, figures
-recorded in runs/signoff.csv), and seven own checks passed. Three own checks miss their targets and
-stand in `signoff/pending`, so the block is not accepted on main run 10 either, and no `--release`
-run was made on it.
+Main run 11 is the layout that make builds at HEAD. Its `make signoff` at commit d6fe837 FAILED:
+the sign-off run ended in SIGNOFF PASS with every check passed (runs/signoff_main_11.txt, figures
+recorded in runs/signoff.csv), but the own clock slew checks `clock_slew` and `clock_slew_ss` failed
+with clock pins over 45 ps (Known issues below), which have no row in `signoff/pending`. Six own checks
+passed, and `clock_layers` and `views_ss_offset` miss their targets under their rows. The block is
+not accepted on main run 11, and no `--release` run was made on it.
 
 Closed:
 - The specification, the plan with the RTL freeze, its outline, planned size by unit, repair margins
   and clocking, the review tables with the faults found in closure and in the clocking review, and
-  the integration notes (doc/integration.rst), which give main run 10's figures.
+  the integration notes (doc/integration.rst), which give main run 11's figures.
 - The interface specification states the register acknowledge after a register reset, the rate
   condition of the first-word latency, where the index port stalls with no eligible cluster, when a
   batch opens, which pick sees a returned credit, the closing beat of every kind of draw end, the
@@ -74,8 +77,11 @@ Closed:
 - The full-size RTL and the bench, which also passes on the synthesized and final netlists from random
   starts.
 - Both clocks on the south edge on M5; the floorplan check wants them there.
-- The scripted clock trees (doc/plan.rst, Clocking), with no non-default rule; main run 10 routes in
-  under 40 min at 16 GB, and the ECO router runs to its end.
+- The scripted clock trees (doc/plan.rst, Clocking), with no non-default rule; main run 10's route,
+  which main run 11 keeps, takes under 40 min at 16 GB. The ECO routes in a session of its own and
+  routes again where the router finds a pin without an access point.
+- The post-route ECO takes clock pins over 41 ps at SS as well as data pins over 66 ps, and a second
+  round by threshold voltage follows it on the rerouted database (runs/main_11.rst).
 - The SS timing view carries the 6% aging derate (`scripts/derate_liberty.py`), and the views check
   compares it with the netlist timed with aging (doc/integration.rst, Views).
 - Each row of `signoff/pending` excuses only the target miss that it names. An own check reports such
@@ -87,16 +93,14 @@ Closed:
   whole sign-off run, `make views`, and the derated timing report.
 
 Open:
-- Clock trunk at 84.0% on M6 and M7 against 95% (own check `clock_layers`, in `signoff/pending`). The
+- Clock slew at SS and FF: the Known issues above.
+- Clock trunk at 83.6% on M6 and M7 against 95% (own check `clock_layers`, in `signoff/pending`). The
   scripted tree has 1,467 trunk pins, 0.272 a um of half-perimeter, set by the 516 gate copies that
-  the registers' load needs and the 235 nets that the clock slew repair split, and the router leaves
-  0.60 um below M6 a pin. At that pin count 95% needs about 0.19 um a pin (runs/main_10.rst).
-- Clock slew at SS: 63 clock pins over 45 ps, worst 59.5 ps, in both modes (own check
-  `clock_slew_ss`, in `signoff/pending`). All hang on BUFx12f buffers that the clock slew repair of
-  the global-route stage put above eight ICGx8DC gates each. The sign-off `clocks` check holds only
-  register clock pins, at TT, and passes. An ECO that splits those nets left its new nets unrouted
-  and was taken back; a smaller load limit for a buffer that drives gates, or a BUFx24 split buffer,
-  is the fix at the source, and needs a new run from the clock tree.
+  the registers' load needs and the 235 nets that the clock slew repair split, and on main run 10's
+  route the router left 0.60 um below M6 a pin. At that pin count 95% needs about 0.19 um a pin
+  (runs/main_10.rst).
+- The worst hold slack fell from +3.8 ps (main run 10) to +1.8 ps at FF: the worst path ends at a
+  flop below a gate whose buffer the ECO resized.
 - The aged SS view misses the views check by 0.1 ps: its cluster outputs' setup offset differs from
   the index inputs' by 20.1 ps against 20 ps (own check `views_ss_offset`, in `signoff/pending`), since
   the view ages whole arcs, wires included, where the netlist's derate ages cells only. The SRAMs'
@@ -117,6 +121,26 @@ Open:
   correct it, but `scripts/xprop_check` and `scripts/scan_shift_check` use it as shipped, which neither
   simulation relies on.
 
+## Known issues
+
+Each is named by its sign-off item. The sign-off tool on this machine passes both items of each
+pair: its slew limit report lists no clock pin over the SDC's 45 ps clock path limit, even with
+that limit set to 30 ps in a scratch session, while the pins' own slews are over it. The own clock
+slew check (`scripts/check_clock_slew.tcl`), which reads the slew at every pin of both trees on the
+flow's extraction, stands in, and its figures are given (runs/main_11.rst).
+
+- `batch_splitter:electrical:slew/func/SS` and `batch_splitter:electrical:slew/shift/SS`: 10 clock
+  pins over 45 ps at SS, worst 48.3 ps at `g_queue[0].u_cluster_queue.g_header[2].u_gate.u_icg/CLK`
+  (own check `clock_slew_ss`). Main run 10 had 63, worst 59.5 ps. All ten are gate clock pins below
+  `BUFx24` SLVT buffers that the post-route ECO resized; the legalizer moved the two worst buffers
+  1.08 and 2.7 um from where they sat among their gates, and a rerouted output net carries up to
+  600 ohm, so the slew rises by up to 12 ps along the wire. Closing it needs those buffers placed
+  among their gates, or the nets split, before the route: the global-route clock slew repair should
+  size its split buffers for the routed wires, which needs a new run from the global route.
+- `batch_splitter:electrical:slew/func/FF` and `batch_splitter:electrical:slew/shift/FF`: 1 clock
+  pin over 45 ps at FF, 45.1 ps at the same gate (own check `clock_slew`). Main run 10 met FF (38.7
+  ps worst); the rerouted net above brought this one. TT passes at 44.7 ps.
+
 ## Using the repository
 
 You need the tools of this machine: Verilator, Icarus Verilog, Yosys (with
@@ -128,7 +152,7 @@ You need the tools of this machine: Verilator, Icarus Verilog, Yosys (with
 |---|---|
 | `make ci` | the test command: the tests of the clock layer check and of the own check runner, the sign-off tool's lock, design, bench and mutant checks, the RTL coverage check, the flow through global placement with its constraint and floorplan checks, and an early sign-off run on the placed design |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement, with the timing reports |
-| `make eco` | the post-route slew ECO on the routed database (`flow/eco.tcl`): drivers of data pins over 66 ps at SS go to a faster threshold voltage, or one size up with a new route of their nets; drivers of clock pins over 41 ps at SS go one size up, and to a faster threshold voltage only at the largest size |
+| `make eco` | the post-route slew ECO on the routed database (`flow/eco.tcl`): drivers of data pins over 66 ps at SS go to a faster threshold voltage, or one size up with a new route of their nets; drivers of clock pins over 41 ps at SS go one size up, and to a faster threshold voltage only at the largest size; then a second round by threshold voltage alone on the rerouted database (`flow/eco_vt.tcl`) |
 | `make final` | the clock tree with the scan chains, routing, the slew ECO, fill, extraction and GDS, with the timing reports |
 | `make signoff` | everything to GDS, the own checks of the final layout (`make signoff-checks`, each run whatever the others give), then the whole sign-off run with `--record`, and a table of every check; it fails if an own check fails outside `signoff/pending` or the run is neither PASS nor OPEN |
 | `make derated-timing` | the derated setup report at SS in `build/batch_splitter/reports/derated_setup_ss.rpt`: the worst path of each clock and mode with the derate on each arc |
