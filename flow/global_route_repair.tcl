@@ -37,6 +37,9 @@ check_placement -verbose
 # Report and write the database for detailed routing
 estimate_parasitics -global_routing
 report_check_types -max_slew -violators -digits 1 > $::env(REPORTS_DIR)/global_route_slew_after.rpt
+source $::env(FLOW_DIR)/clock_slew.tcl
+report_clock_slew "global route, after the slew and timing repairs" 38.0
+report_clock_slew "global route, after the slew and timing repairs" 45.0
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -12,17 +12,26 @@ if {[catch {
 }
 
 # Repair the clock slew on the global routes
-# The tree's repair works on placement estimates. In main run 6, 26 clock pins read over 45 ps at
-# SS on the global routes, and 17 were over after detailed routing. A second pass takes the nets
-# whose upsized driver still leaves the wire too slow, once the edited nets have routes of their own.
+# The tree's repair works on placement estimates. Each pass takes the nets still over the target
+# once the nets that the pass before edited have routes of their own, until none is over. Nets
+# whose loads' pins add up to more than 20 fF are cut into groups of at most that load, each behind
+# a BUFx16f. The target leaves 7 ps for the routed wires.
 source $::env(FLOW_DIR)/clock_slew.tcl
-foreach pass {1 2} {
+set clock_slew_target 38.0
+for {set pass 1} {$pass <= 4} {incr pass} {
   estimate_parasitics -global_routing
+  report_clock_slew "global route, before pass $pass" $clock_slew_target
   global_route -start_incremental
-  repair_clock_slew 40.0 clock_route_split_$pass
+  set nets_over [repair_clock_slew $clock_slew_target clock_route_split_$pass 20.0]
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_slew_$pass.rpt
+  if {$nets_over == 0} {
+    break
+  }
 }
+estimate_parasitics -global_routing
+report_clock_slew "global route, after the clock slew repair" $clock_slew_target
+report_clock_slew "global route, after the clock slew repair" 45.0
 
 # Repair the timing that the clock edits moved
 estimate_parasitics -global_routing
