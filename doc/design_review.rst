@@ -374,19 +374,19 @@ run for that reading. Its findings and what covers each:
      - Routed clock slew can exceed the placement estimate by up to 1.46
        times on long nets, and the tree cells are fixed.
      - serious
-     - Clock pins are repaired to 40 ps after the tree and twice on the
-       global routes, and the repair may split a net behind a new buffer.
-       After the route, the ECO takes the driver of each clock pin over
-       41 ps at SS one size up, and then to SLVT; a second round by
-       threshold voltage alone follows on the ECO's rerouted database.
-     - own checks ``clock_slew`` and ``clock_slew_ss`` on main run 11's
-       extracted layout (runs/main_11.rst): 10 pins over 45 ps at SS, worst
-       48.3 ps, 1 at FF (45.1 ps), none at TT (44.7 ps). Not met at SS and FF:
-       known issues in the README under the sign-off items
-       ``batch_splitter:electrical:slew/func/SS``, ``slew/shift/SS``,
-       ``slew/func/FF`` and ``slew/shift/FF``, which the sign-off tool on this
-       machine passes. On main run 10 it missed
-       with 63 pins over 45 ps at SS, worst 59.5 ps
+     - Clock pins are repaired to 40 ps after the tree. On the global routes
+       the repair cuts each net whose load pins exceed 20 fF into groups
+       behind ``BUFx16f`` buffers, splits or buffers the others, and repeats
+       until no net is over 38 ps. After the route, the ECO takes the driver
+       of each clock pin over 41 ps at SS one size up, and then to SLVT; a
+       second round by threshold voltage alone follows on the ECO's
+       rerouted database.
+     - own checks ``clock_slew`` and ``clock_slew_ss`` on main run 12's
+       extracted layout (runs/main_12.rst): no pin over 45 ps, worst 38.1 ps
+       at SS, 30.5 ps at TT and 29.0 ps at FF. Main run 11 had 10 pins over
+       at SS (48.3 ps) and 1 at FF. The repair also split trunk nets, which
+       cost main run 12 the sign-off items for shift-mode hold and port
+       register skew at SS (README, Known issues)
    * - L3
      - Equal buffer counts do not make equal delays: gates, leaf buffers and
        SRAM buffers drive different loads.

@@ -10,8 +10,8 @@ own clock sets the bounds and the cluster enables.
 This page tells you how to place the block in the SoC. The ports, formats,
 registers and reset behaviour are specified in "Batch splitter interface", and
 the implementation is described in "Batch splitter plan". Every layout figure
-on this page is from main run 11, the layout with ``core_clk`` on the south
-edge, the scripted clock tree and the post-route clock driver swaps.
+on this page is from main run 12, the layout with ``core_clk`` on the south
+edge, the scripted clock tree and the clock slew repair on the global routes.
 
 The block at a glance
 ---------------------
@@ -252,8 +252,8 @@ The static drop limit is 2% of the supply on each rail, at the workload's
 power with 2 mW for each SRAM. The block is judged against the whole 2% with
 ideal supplies at the pads. The drop of the package, the bumps and the
 SoC's own grid comes on top of it and is not included, so budget it in the
-SoC. The sign-off run gives main run 11 a static drop of 0.49% (3.4 mV) on
-``VDD`` and 1.08% (7.5 mV) on ``VSS``.
+SoC. The sign-off run gives main run 12 a static drop of 0.49% (3.4 mV) on
+``VDD`` and 1.08% (7.6 mV) on ``VSS``.
 
 Scan
 ----
@@ -382,23 +382,25 @@ aging derate can be seen on each cell arc.
 Open items
 ----------
 
-Main run 11 misses three limits:
+Main run 12 misses four limits:
 
 ===========================  =======  ==============================================================
-Check                        Limit    Main run 11
+Check                        Limit    Main run 12
 ===========================  =======  ==============================================================
-clock trunk on M6 and M7     95%      83.6% of 5,551 um for both clocks (``core_clk`` 83.5%,
-                                      ``reg_clk`` 85.7%)
-clock slew                   45 ps    10 clock pins over the limit at SS in both modes, worst 48.3 ps,
-                                      and 1 at FF (45.1 ps); TT passes (44.7 ps)
-SS view against the netlist  20 ps    20.1 ps between the setup offsets of the cluster outputs and
-                                      of the index inputs
+clock trunk on M6 and M7     95%      83.4% of 6,264 um for both clocks (``core_clk`` 83.3%,
+                                      ``reg_clk`` 88.7%)
+hold, shift mode             0        -8.6 ps at SS (3 endpoints) and -2.5 ps at FF (2), each from a
+                                      ``scan_in`` port to the first flop of its chain
+port register skew at SS     58.8 ps  58.86 ps, 6 of 2,195 ``core_clk`` port registers over
+DRC                          clean    one V1.S.2 marker (via corner spacing) at (65.72, 27.71) um
 ===========================  =======  ==============================================================
 
-The trunk share is set by the tree's 1,467 trunk pins, below each of which the
-router leaves about 0.6 um of wire under M6. The clock pins over 45 ps are
-gate clock pins below ``BUFx24`` buffers that the post-route ECO resized: the
-rerouted nets between a buffer and its eight gates carry up to 600 ohm. The
-sign-off tool on this machine passes its slew items for these pins; the
-figures are the block's own clock slew check, which reads every tree pin. The
-views miss comes from the aging of the SS view (see `Views`_).
+The trunk share is set by the tree's 1,713 trunk pins, below each of which the
+router leaves about 0.6 um of wire under M6. The hold and port skew misses
+come from the buffers that the clock slew repair added on the global routes:
+it split some trunk nets as well as gate outputs, which put up to two more
+buffers on some branches. The latest port register's clock arrives 367.8 ps
+after the clock port at SS against a port register mean of 308.9 ps, and the
+scan input of chain 7, timed against a reference register clocked at 276.6 ps,
+reaches a first flop clocked at 375.0 ps. The port budgets hold at TT and FF;
+at SS six port registers are over by up to 0.06 ps.

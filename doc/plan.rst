@@ -359,9 +359,13 @@ two leaf buffers, and these and its 6 gates on one tap next to its pin.
 
 As built, every sink sees the same number of buffers from its port, and the
 skew that remains comes from wire and load differences within a level. The
-clock slew repair after the tree and on the global routes then splits the
-nets whose pins it estimates over 40 ps, each behind a BUFx12f, which adds a
-buffer on those branches and turns a split gate's output net into trunk. Each tree cell is fixed on the free site
+clock slew repair after the tree splits the nets whose pins it estimates
+over 40 ps, each half behind a BUFx12f. On the global routes it cuts each net
+over 38 ps whose load pins exceed 20 fF into groups behind BUFx16f buffers,
+splits the others, and repeats until none is over. Each split adds a buffer
+on those branches only, and turns a split gate's output net into trunk; in
+main run 12 it split trunk nets between tree levels too, which unbalanced
+the tree (runs/main_12.rst). Each tree cell is fixed on the free site
 nearest its planned point whose row misses the M6 straps (0.672 um of every
 4.32 um) and whose trunk pin keeps at least 40 nm clear of the M5 straps, so
 that the climb to M6 needs no jog. Other cells are legalized around them. The

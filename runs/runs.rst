@@ -363,6 +363,20 @@ SRAMs.
      - 0 (router, also in the ECO route)
      - 57.3% (sign-off)
      - ``main_11.rst``
+   * - main-12
+     - every stage from an empty build folder at commit 735d117, with the
+       global-route clock slew repair cutting nets over 20 fF into groups
+       and repeating until none is over 38 ps; ``make signoff`` at 735d117:
+       own clock slew checks passed (38.1 ps at SS), sign-off run SIGNOFF
+       FAIL (shift-mode hold -8.6 ps at SS, port skew 58.86 ps, one V1.S.2
+       marker)
+     - 0.0 (worst slack +31.8, sign-off)
+     - 0.0
+     - -8.6 / -16.8 (sign-off, shift mode at SS)
+     - 0 at global route
+     - 0 (router, also in the ECO route); 1 marker at sign-off
+     - 57.5% (sign-off)
+     - ``main_12.rst``
 
 place-1 was repeated with the same results (``place_1.rst``). Between place-0
 and place-1 only the functional SDC changed: its false paths

@@ -10,7 +10,7 @@ enables. The block is built on ASAP7 at 850 MHz for an automotive mission
 profile, so it closes with end-of-life aging and tightened slew on top of the
 kit.
 
-![Routed block, main run 11, with core_clk on the south edge and the scripted clock tree](runs/main_11_layout.png)
+![Routed block, main run 12, with core_clk on the south edge and the scripted clock tree](runs/main_12_layout.png)
 
 ## Targets and results
 
@@ -20,13 +20,13 @@ stage for each cluster valid output (main run 5). Release 1.0 is main run 9 (run
 rebuilt main run 8's layout byte for byte from an empty build folder with the flow of commit ba1d32e,
 and `make signoff` at commit d949609 ended in SIGNOFF PASS, as did `--release` on the same build.
 
-Main run 11 (runs/main_11.rst) is main run 10 (`core_clk` on the south edge, the scripted clock
-trees) with clock drivers swapped after the route. Its build started from an empty build folder:
-the stages to the detailed route ran at commit 395dd58, the ECO at c3cabf4, and the round by
-threshold voltage and the final stage at 8c76203, each with the flow inputs of HEAD. The figures in
-its column come from that build and `make signoff` on it at commit d6fe837.
+Main run 12 (runs/main_12.rst) is main run 10 (`core_clk` on the south edge, the scripted clock
+trees) with the clock slew repair on the global routes cutting heavily loaded clock nets into
+groups and repeating until no net is over its target. `make final` built it from an empty build
+folder at commit 735d117, whose flow inputs are those of HEAD, and the figures in its column come
+from `make signoff` on that build at the same commit (runs/signoff_main_12.txt).
 
-| Target | Specification | Release 1.0 (main run 9) | Main run 11 |
+| Target | Specification | Release 1.0 (main run 9) | Main run 12 |
 |---|---|---|---|
 | Cycles a triangle-bound batch (four clusters) | at most 24 | 24.00 | 24.00 |
 | Cycles a vertex-bound batch (four clusters) | at most 16 | 12.00 (batches of 24 vertices) | 12.00 |
@@ -36,17 +36,17 @@ its column come from that build and `make signoff` on it at commit d6fe837.
 | Pins | index west, cluster east, register port and clocks south | `core_clk` on the north edge | every pin on its edge, `core_clk` south at x = 81.516 um |
 | Standard cells | about 47,000 (size limit 70,500) | 55,957 after synthesis | 49,459 buffers and ties aside, 55,957 after synthesis |
 | Starting utilization and outline | 48% at about 1.2:1, die at most 30,970 um2 | die 192.414 x 160.949 um, core 29,496 um2 | same outline |
-| Setup at SS, aging derate | WNS 0 | +11.6 ps | +29.0 ps |
-| Hold, every mode, FF to SS | 0 | +5.5 ps | +1.8 ps at FF |
-| Port skew | within 58.8 ps of the mean | passed | 44.9 ps at SS |
-| Clock slew, register clock pins at TT (sign-off) | 45 ps | passed | 35.5 ps |
-| Clock slew, every tree pin, every corner (own check) | 45 ps | 36.4 ps worst at SS | 48.3 ps at SS, 10 pins over; 45.1 ps at FF, 1 pin over; 44.7 ps at TT (main run 10: 59.5 ps at SS, 63 pins over) |
-| Data slew | 70 ps | 67.6 ps worst at SS | 67.4 ps at SS |
-| Clock trunk on M6 and M7, above the leaf level | 95% | 79.2% of `core_clk` under the earlier rule | 83.6% of 5,551 um, both clocks (1,467 trunk pins) |
+| Setup at SS, aging derate | WNS 0 | +11.6 ps | +31.8 ps |
+| Hold, every mode, FF to SS | 0 | +5.5 ps | missed in shift mode: -8.6 ps at SS (3 endpoints), -2.5 ps at FF (2), each from a `scan_in` port; functional mode +5.1 ps at FF |
+| Port skew | within 58.8 ps of the mean | passed | missed: 58.86 ps at SS, 6 of 2,195 port registers over; 42.6 ps at TT, 34.0 ps at FF |
+| Clock slew, register clock pins at TT (sign-off) | 45 ps | passed | 29.8 ps |
+| Clock slew, every tree pin, every corner (own check) | 45 ps | 36.4 ps worst at SS | 38.1 ps at SS, 30.5 ps at TT, 29.0 ps at FF, no pin over (main run 11: 48.3 ps at SS, 10 pins over) |
+| Data slew | 70 ps | 67.6 ps worst at SS | 67.5 ps at SS |
+| Clock trunk on M6 and M7, above the leaf level | 95% | 79.2% of `core_clk` under the earlier rule | 83.4% of 6,264 um, both clocks (1,713 trunk pins) |
 | SLVT share | at most 25% | 10.0% | 10.0% |
 | Static IR drop | 2% a rail | passed | 1.08% on VSS, 0.49% on VDD |
-| Power at TT, workload activity | (reported) | 55.8 mW | 57.1 mW |
-| DRC, LVS, routing, equivalence, RTL match, crossings | clean | passed | passed |
+| Power at TT, workload activity | (reported) | 55.8 mW | 57.6 mW |
+| DRC, LVS, routing, equivalence, RTL match, crossings | clean | passed | DRC missed: one V1.S.2 marker at (65.72, 27.71) um; the rest passed |
 
 This block is one level, so the sign-off tool's flat timing across a hierarchy has nothing to judge,
 and no partition views are written.
@@ -58,17 +58,17 @@ commit ba1d32e, signed off by the recorded sign-off run at commit d949609. Every
 tool passes, but the block is not signed off against the whole statement of work: its clock trunk
 requirement (95% on M6 and M7) is not met.
 
-Main run 11 is the layout that make builds at HEAD. Its `make signoff` at commit d6fe837 FAILED:
-the sign-off run ended in SIGNOFF PASS with every check passed (runs/signoff_main_11.txt, figures
-recorded in runs/signoff.csv), but the own clock slew checks `clock_slew` and `clock_slew_ss` failed
-with clock pins over 45 ps (Known issues below), which have no row in `signoff/pending`. Six own checks
-passed, and `clock_layers` and `views_ss_offset` miss their targets under their rows. The block is
-not accepted on main run 11, and no `--release` run was made on it.
+Main run 12 is the layout that make builds at HEAD. Its `make signoff` at commit 735d117 FAILED:
+the sign-off run ended in SIGNOFF FAIL with 25 checks passed and `slack`, `clocks` and `drc` failed
+(runs/signoff_main_12.txt, figures recorded in runs/signoff.csv; Known issues below). Every own check
+passed, the clock slew checks at every corner among them, but `clock_layers`, which misses its target
+under its row in `signoff/pending`. The block is not accepted on main run 12, and no `--release` run
+was made on it.
 
 Closed:
 - The specification, the plan with the RTL freeze, its outline, planned size by unit, repair margins
   and clocking, the review tables with the faults found in closure and in the clocking review, and
-  the integration notes (doc/integration.rst), which give main run 11's figures.
+  the integration notes (doc/integration.rst), which give main run 12's figures.
 - The interface specification states the register acknowledge after a register reset, the rate
   condition of the first-word latency, where the index port stalls with no eligible cluster, when a
   batch opens, which pick sees a returned credit, the closing beat of every kind of draw end, the
@@ -77,11 +77,17 @@ Closed:
 - The full-size RTL and the bench, which also passes on the synthesized and final netlists from random
   starts.
 - Both clocks on the south edge on M5; the floorplan check wants them there.
-- The scripted clock trees (doc/plan.rst, Clocking), with no non-default rule; main run 10's route,
-  which main run 11 keeps, takes under 40 min at 16 GB. The ECO routes in a session of its own and
-  routes again where the router finds a pin without an access point.
+- The scripted clock trees (doc/plan.rst, Clocking), with no non-default rule; main run 12's route
+  took 29 min at 15.5 GB. The ECO routes in a session of its own and routes again where the router
+  finds a pin without an access point.
+- Clock slew: every pin of both trees is under 45 ps at SS, TT and FF in both modes (own checks
+  `clock_slew` and `clock_slew_ss`: 38.1, 30.5 and 29.0 ps worst on main run 12). The repair on the
+  global routes cuts each clock net whose load pins exceed 20 fF into groups behind `BUFx16f`
+  buffers and repeats until no net is over 38 ps; main run 12's ECO then found no clock pin over
+  41 ps (runs/main_12.rst).
 - The post-route ECO takes clock pins over 41 ps at SS as well as data pins over 66 ps, and a second
-  round by threshold voltage follows it on the rerouted database (runs/main_11.rst).
+  round by threshold voltage follows it on the rerouted database.
+- The aged SS view passes the views check (own check `views_ss_offset` on main run 12).
 - The SS timing view carries the 6% aging derate (`scripts/derate_liberty.py`), and the views check
   compares it with the netlist timed with aging (doc/integration.rst, Views).
 - Each row of `signoff/pending` excuses only the target miss that it names. An own check reports such
@@ -93,18 +99,22 @@ Closed:
   whole sign-off run, `make views`, and the derated timing report.
 
 Open:
-- Clock slew at SS and FF: the Known issues above.
-- Clock trunk at 83.6% on M6 and M7 against 95% (own check `clock_layers`, in `signoff/pending`). The
-  scripted tree has 1,467 trunk pins, 0.272 a um of half-perimeter, set by the 516 gate copies that
-  the registers' load needs and the 235 nets that the clock slew repair split, and on main run 10's
-  route the router left 0.60 um below M6 a pin. At that pin count 95% needs about 0.19 um a pin
-  (runs/main_10.rst).
-- The worst hold slack fell from +3.8 ps (main run 10) to +1.8 ps at FF: the worst path ends at a
-  flop below a gate whose buffer the ECO resized.
-- The aged SS view misses the views check by 0.1 ps: its cluster outputs' setup offset differs from
-  the index inputs' by 20.1 ps against 20 ps (own check `views_ss_offset`, in `signoff/pending`), since
-  the view ages whole arcs, wires included, where the netlist's derate ages cells only. The SRAMs'
-  extra 10% of their typical-only view is not in it either.
+- Shift-mode hold, port register skew and one DRC marker on main run 12: the Known issues below.
+- Clock trunk at 83.4% on M6 and M7 against 95% (own check `clock_layers`, in `signoff/pending`). The
+  tree has 1,713 trunk pins, 0.277 a um of half-perimeter, set by the 516 gate copies that the
+  registers' load needs and the 263 nets that the clock slew repairs split or cut into groups, and
+  on main run 12's route the router left 0.61 um below M6 a pin. At that pin count 95% needs about
+  0.18 um a pin (runs/main_10.rst, runs/main_12.rst).
+- The sign-off tool's slew items did not list main run 11's clock pins over the SDC's 45 ps clock
+  path limit (48.3 ps worst at SS): in scratch sessions on that build its slew limit report listed
+  no clock pin even with the limit set to 30 ps. The own clock slew checks
+  (`scripts/check_clock_slew.tcl`), which read the slew at every pin of both trees on the flow's
+  extraction, stand beside it, and the README's clock slew figures are theirs. Whether the tool's
+  version 1.6d, which signed off main run 12, lists such pins was not tried, since main run 12 has
+  none.
+- The aged SS view ages whole arcs, wires included, where the netlist's derate ages cells only, and
+  the SRAMs' extra 10% of their typical-only view is not in it. It passes the views check on main
+  run 12 (20 ps tolerance) but missed it by 0.1 ps on main run 11.
 - The clock slew check counts a pin as unreached only where the timer gives it no slew. A leaf buffer
   disabled in the SDC left its 18 flop pins without a slew in shift mode but with one in functional
   mode (runs/main_10.rst, Rebuild and sign-off).
@@ -123,23 +133,23 @@ Open:
 
 ## Known issues
 
-Each is named by its sign-off item. The sign-off tool on this machine passes both items of each
-pair: its slew limit report lists no clock pin over the SDC's 45 ps clock path limit, even with
-that limit set to 30 ps in a scratch session, while the pins' own slews are over it. The own clock
-slew check (`scripts/check_clock_slew.tcl`), which reads the slew at every pin of both trees on the
-flow's extraction, stands in, and its figures are given (runs/main_11.rst).
+Each is named by its sign-off item, from `make signoff` on main run 12 at commit 735d117
+(runs/signoff_main_12.txt). All three came with the clock slew repair that closed the clock slew
+items: besides gate outputs, it split some trunk nets, which put up to two more buffers on some
+branches of the tree (runs/main_12.rst, Sign-off).
 
-- `batch_splitter:electrical:slew/func/SS` and `batch_splitter:electrical:slew/shift/SS`: 10 clock
-  pins over 45 ps at SS, worst 48.3 ps at `g_queue[0].u_cluster_queue.g_header[2].u_gate.u_icg/CLK`
-  (own check `clock_slew_ss`). Main run 10 had 63, worst 59.5 ps. All ten are gate clock pins below
-  `BUFx24` SLVT buffers that the post-route ECO resized; the legalizer moved the two worst buffers
-  1.08 and 2.7 um from where they sat among their gates, and a rerouted output net carries up to
-  600 ohm, so the slew rises by up to 12 ps along the wire. Closing it needs those buffers placed
-  among their gates, or the nets split, before the route: the global-route clock slew repair should
-  size its split buffers for the routed wires, which needs a new run from the global route.
-- `batch_splitter:electrical:slew/func/FF` and `batch_splitter:electrical:slew/shift/FF`: 1 clock
-  pin over 45 ps at FF, 45.1 ps at the same gate (own check `clock_slew`). Main run 10 met FF (38.7
-  ps worst); the rerouted net above brought this one. TT passes at 44.7 ps.
+- `batch_splitter:slack:hold/shift/SS` and `batch_splitter:slack:hold/shift/FF`: -8.6 ps at SS (3 of
+  20,994 endpoints, 16.8 ps in all) from `scan_in[7]` to
+  `u_reuse_table.g_entry[2].stored_value[13]$_DFF_P_/SI`, and -2.5 ps at FF (2 endpoints) from
+  `scan_in[5]` to `u_index_intake.u_buffer.skid_data[167]$_DFF_P_/SI`. The scan inputs are timed
+  against a reference register clocked 276.6 ps after the clock port at SS, and these first flops of
+  their chains are clocked at 375.0 ps, behind two of the new buffers. TT passes at +2.5 ps, and
+  functional mode at +5.1 ps (FF).
+- `batch_splitter:clocks:port_skew/func/SS/core_clk`: 58.86 ps against 58.8 ps,
+  `u_index_intake.u_buffer.out_data[192]$_DFF_P_/CLK` at 367.8 ps against the port registers' mean of
+  308.9 ps; 6 of 2,195 port registers over. TT (42.6 ps) and FF (34.0 ps) pass.
+- `batch_splitter:drc:rule/V1.S.2`: one marker of the V1 corner-to-corner spacing rule at (65.72,
+  27.71) um. The detailed router and the ECO's router reported no violation.
 
 ## Using the repository
 
