@@ -35,8 +35,9 @@ FLOORPLAN_INPUTS := $(COMMON) flow/floorplan.mk flow/setup.tcl flow/floorplan.tc
 PLACE_INPUTS := $(COMMON) flow/place.mk flow/post_global_place.tcl flow/post_detail_place.tcl flow/pre_resize.tcl \
   flow/post_resize.tcl
 CTS_INPUTS := $(COMMON) $(SDC) flow/cts.mk flow/pre_cts.tcl flow/points.tcl flow/clone_gates.tcl flow/clock_tree.tcl flow/post_cts.tcl flow/scan_stitch.tcl \
-  flow/cts_repair.tcl flow/clock_slew.tcl flow/modes.tcl flow/shift_hold.tcl $(SHIFT_SDC)
-ROUTE_INPUTS := $(COMMON) flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/clock_slew.tcl
+  flow/cts_repair.tcl flow/clock_slew.tcl flow/clock_depth.tcl flow/modes.tcl flow/shift_hold.tcl $(SHIFT_SDC)
+ROUTE_INPUTS := $(COMMON) flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/clock_slew.tcl \
+  flow/clock_depth.tcl flow/points.tcl
 
 # Stamp each stage by the content of its inputs
 # The checkout is laid anew each session while build/ stays, so stages follow content, not dates. A stamp
@@ -50,7 +51,8 @@ GLOBAL_PLACE_STAMP := $(call stamp,global_place,$(FLOORPLAN_STAMP) $(PLACE_INPUT
 PLACE_STAMP := $(call stamp,place,$(GLOBAL_PLACE_STAMP) $(PLACE_INPUTS))
 CTS_STAMP := $(call stamp,cts,$(PLACE_STAMP) $(CTS_INPUTS))
 GLOBAL_ROUTE_STAMP := $(call stamp,global_route,$(CTS_STAMP) $(ROUTE_INPUTS))
-GLOBAL_ROUTE_REPAIR_STAMP := $(call stamp,global_route_repair,$(GLOBAL_ROUTE_STAMP) flow/global_route_repair.tcl)
+GLOBAL_ROUTE_REPAIR_STAMP := $(call stamp,global_route_repair,$(GLOBAL_ROUTE_STAMP) flow/global_route_repair.tcl \
+  flow/modes.tcl flow/shift_hold.tcl $(SHIFT_SDC))
 ROUTE_STAMP := $(call stamp,route,$(GLOBAL_ROUTE_REPAIR_STAMP) $(ROUTE_INPUTS))
 ECO_STAMP := $(call stamp,eco,$(ROUTE_STAMP) $(SDC) $(SHIFT_SDC) flow/eco.tcl flow/eco_drc.tcl flow/eco_extract.tcl flow/eco_size.tcl \
   flow/eco_route.tcl flow/eco_targets.mk)
@@ -376,7 +378,7 @@ derated-timing: $(BUILD)/final.odb
 # A target miss fails the target unless signoff/pending lists the check's key, and any other fault fails it
 # in every case. Every check runs whatever the others give, and the summary at the end decides.
 OWN_RESULTS := $(REPORTS)/own_checks.tsv
-OWN_KEYS := scan_shift reset_xprop floorplan clock_slew clock_slew_ss clock_layers slvt_share derated_timing views \
+OWN_KEYS := scan_shift reset_xprop floorplan clock_slew clock_slew_ss clock_depth clock_layers slvt_share derated_timing views \
   views_ss_offset
 OWN_CHECK = OWN_CHECK_RESULTS=$(OWN_RESULTS) scripts/own_check.sh
 FINAL_CHECK = $(CHECK) CHECK_ODB=$(CURDIR)/$(BUILD)/final.odb CHECK_SPEF=$(CURDIR)/$(BUILD)/final.spef \
@@ -398,6 +400,8 @@ signoff-checks: $(BUILD)/final.odb
 	rm -f $(REPORTS)/clock_slew.rpt
 	-$(OWN_CHECK) clock_slew sh -c '$(call CLOCK_SLEW,typical fast)'
 	-$(OWN_CHECK) clock_slew_ss sh -c '$(call CLOCK_SLEW,slow)'
+	-$(OWN_CHECK) clock_depth $(CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_clock_depth.tcl RUN_LOG_NAME_STEM=check_clock_depth \
+	  CHECK_ODB=$(CURDIR)/$(BUILD)/final.odb REPORT_FILE=$(CURDIR)/$(REPORTS)/clock_depth.rpt
 	-$(OWN_CHECK) clock_layers python3 scripts/check_clock_layers.py $(BUILD)/final.def $(REPORTS)/clock_layers.rpt \
 	  core_clk reg_clk
 	-$(OWN_CHECK) slvt_share $(FINAL_CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_vt_share.tcl RUN_LOG_NAME_STEM=check_vt_share \

@@ -1,6 +1,7 @@
 # Clock slew repair
 
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/points.tcl
 
 # Return the centre of an instance pin in microns
 proc pin_centre {iterm} {
@@ -34,30 +35,6 @@ proc clock_nets_over {target} {
   return $found
 }
 
-# Split a clock net's loads in two along its longer side, each half behind a buffer of its own
-proc split_clock_net {net loads master name} {
-  set points {}
-  foreach iterm $loads {
-    lappend points [list $iterm {*}[pin_centre $iterm]]
-  }
-  set xs [lmap point $points { lindex $point 1 }]
-  set ys [lmap point $points { lindex $point 2 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set points [lsort -real -index $axis $points]
-  set middle [expr {[llength $points] / 2}]
-  set half 0
-  foreach group [list [lrange $points 0 [expr {$middle - 1}]] [lrange $points $middle end]] {
-    set pins [lmap point $group { sta::find_pin "[[[lindex $point 0] getInst] getName]/[[[lindex $point 0] getMTerm] getName]" }]
-    set x [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / [llength $group]}]
-    insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] -buffer_name ${name}_$half \
-      -net_name ${name}_$half
-    [[lindex $group 0 0] getNet] setSigType CLOCK
-    incr half
-  }
-}
-
 # Return the output pin of an instance
 proc output_of {inst} {
   foreach iterm [$inst getITerms] {
@@ -66,38 +43,6 @@ proc output_of {inst} {
     }
   }
   error "[$inst getName] has no output"
-}
-
-# Put a buffer on a clock net halfway between its driver and its loads' centre, driving all the loads
-proc repeat_clock_net {net driver loads master name} {
-  set xs {}
-  set ys {}
-  foreach iterm $loads {
-    lassign [pin_centre $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  lassign [pin_centre [output_of $driver]] driver_x driver_y
-  set x [expr {($x + $driver_x) / 2}]
-  set y [expr {($y + $driver_y) / 2}]
-  set pins [lmap iterm $loads { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
-  insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] -buffer_name $name -net_name $name
-  [[lindex $loads 0] getNet] setSigType CLOCK
-}
-
-# Return the half perimeter of the box around some pins, in microns
-proc pin_spread {iterms} {
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [pin_centre $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] -
-                [tcl::mathfunc::min {*}$ys]}]
 }
 
 # Return the summed input capacitance of some pins in fF, at the largest of the loaded corners
@@ -135,101 +80,136 @@ proc cut_points {points groups} {
             [cut_points [lrange $points $middle end] [expr {$groups - $first}]]]
 }
 
-# Put each of a number of groups of a clock net's loads behind a buffer at the group's centre
-proc group_clock_net {loads groups master name} {
+# Copy a clock driver onto its own input nets, driving a new clock net from a point
+# A gate's copy names its original in the property clone_of, as the tree stage's copies do.
+proc clone_clock_driver {driver name x y} {
+  set block [ord::get_db_block]
+  set master [$driver getMaster]
+  set clone [odb::dbInst_create $block $master $name]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  if {[string match ICG* [$master getName]]} {
+    set original [odb::dbStringProperty_find $driver clone_of]
+    odb::dbStringProperty_create $clone clone_of [expr {$original eq "NULL" ? [$driver getName] : [$original getValue]}]
+  }
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$clone findITerm [[[output_of $driver] getMTerm] getName]] connect $net
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row [[[lindex [$block getRows] 0] getSite] getHeight]
+  set left [expr {[to_dbu $x] - [$master getWidth] / 2}]
+  set bottom [expr {[to_dbu $y] - $row / 2}]
+  $clone setLocation [expr {$left - $left % $site}] [expr {$bottom - $bottom % $row}]
+  $clone setPlacementStatus PLACED
+  return $net
+}
+
+# Share a clock net's loads among its driver and copies of it, a group of near loads each
+# The driver keeps the group whose centre lies nearest it, and each copy is placed at its group's
+# centre. The copies hang on the driver's own input, so every sink keeps the number of cells between
+# it and the clock port that the tree gave it.
+proc share_clock_net {driver loads groups name} {
   set points {}
   foreach iterm $loads {
     lappend points [list $iterm {*}[pin_centre $iterm]]
   }
+  set groups [cut_points $points $groups]
+  lassign [pin_centre [output_of $driver]] driver_x driver_y
+  set keep 0
+  set nearest 1e9
   set index 0
-  foreach group [cut_points $points $groups] {
-    set pins [lmap point $group { sta::find_pin "[[[lindex $point 0] getInst] getName]/[[[lindex $point 0] getMTerm] getName]" }]
-    set x [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / [llength $group]}]
-    insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] -buffer_name ${name}_$index \
-      -net_name ${name}_$index
-    [[lindex $group 0 0] getNet] setSigType CLOCK
+  foreach group $groups {
+    lassign [points_centroid $group] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance < $nearest} {
+      set keep $index
+      set nearest $distance
+    }
     incr index
   }
+  set index 0
+  foreach group $groups {
+    if {$index != $keep} {
+      set net [clone_clock_driver $driver ${name}_$index {*}[points_centroid $group]]
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    incr index
+  }
+  return [expr {[llength $groups] - 1}]
 }
 
-# Bring the clock pins within the slew target
+# Bring the clock pins within the slew target, keeping the tree's depth
 # The tree builder sizes its buffers against the library's limit of 320 ps, far above the 45 ps
 # that the clock pins must meet at SS. A net whose driver is itself slow gets a larger driver, up
-# to a BUFx16f. A net whose slew builds up along the wire, or whose driver is a clock gate, is split
-# in two, each half behind a buffer at its centre, and one whose loads sit together gets a buffer on
-# the way to them. The target leaves 5 ps for the routed wires.
-# Nets that a port drives are left alone, since any change to them here stopped the parasitics
-# estimate (EST-0104). One pass is made, because the slews read back in the same session after the
-# insertions came out far too high (up to 90 ps on nets that a fresh session timed at 10 ps), and
-# further passes only stacked buffers on the tree.
-# With a group load (fF), as on the global routes, the ladder goes on to BUFx24, whose input
-# capacitance equals that of a BUFx12f or BUFx16f in the kit's libraries, and a net whose loads'
-# pins add up to more than the group load is cut into as many groups of near loads as that load
-# needs, each behind a BUFx16f, in place of halves. At SS the kit's table gives a BUFx12f 54 ps into
+# to a BUFx16f, and on the global routes a BUFx24, whose input capacitance equals that of a BUFx12f
+# or BUFx16f in the kit's libraries. Any other net over the target has its loads shared among its
+# driver and copies of the driver, with no cell put in series, because a buffer below one net of a
+# level delays only that branch. Sharing cuts a net in two, or with a group load (fF) into as many
+# groups of near loads as its pins' load needs. At SS the kit's table gives a BUFx12f 54 ps into
 # 46 fF, eight ICGx8DC clock pins, and a BUFx16f 26 ps into 23 fF.
-# Returns the number of nets that were over the target.
+# Nets that a port drives are left alone, since any change to them here stopped the parasitics
+# estimate (EST-0104). A net with one load and its driver at the top of the ladder is left as it is
+# and counted, since only a cell in series could help it.
+# Returns the number of nets over the target and the number of them edited.
 proc repair_clock_slew {target prefix {group_load 0.0}} {
+  set ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
   if {$group_load > 0.0} {
-    set ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-    set group_master BUFx16f_ASAP7_75t_L
-  } else {
-    set ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    lappend ladder BUFx24_ASAP7_75t_L
   }
-  set split_master BUFx12f_ASAP7_75t_L
   set over [clock_nets_over $target]
 
-  # Sort the nets into those to cut into groups, to upsize, and to split or buffer
-  set grouped {}
+  # Sort the nets into those to upsize and those to share
   set upsize {}
-  set rebuffer {}
+  set shared {}
+  set left {}
   foreach entry $over {
     lassign $entry net driver loads worst
     if {$driver eq ""} {
       continue
     }
+    set groups [expr {[llength $loads] > 1 ? 2 : 1}]
     if {$group_load > 0.0 && [llength $loads] > 1} {
-      set groups [expr {int(ceil([pin_load $loads] / $group_load))}]
-      if {$groups > 1} {
-        lappend grouped [list $loads $groups]
-        continue
-      }
+      set groups [expr {max(2, int(ceil([pin_load $loads] / $group_load)))}]
     }
     set step [lsearch -exact $ladder [[$driver getMaster] getName]]
     set output [output_of $driver]
     set driver_slew [get_property [sta::find_pin "[$driver getName]/[[$output getMTerm] getName]"] slew_max]
-    if {$step >= 0 && $step < [llength $ladder] - 1 && ($driver_slew > 0.7 * $target || [llength $loads] < 2)} {
+    set can_upsize [expr {$step >= 0 && $step < [llength $ladder] - 1}]
+    if {$can_upsize && ($driver_slew > 0.7 * $target || $groups < 2)} {
       lappend upsize [list $driver [lindex $ladder [expr {$step + 1}]]]
+    } elseif {$groups > 1} {
+      lappend shared [list $driver $loads $groups]
     } else {
-      lappend rebuffer $entry
+      lappend left [list [$net getName] $worst]
     }
   }
 
-  # Swap the masters first and estimate again
-  # The buffer insertion refuses to start while nets edited in the database wait for parasitics.
+  # Swap the masters, then share the loads
   foreach pair $upsize {
     [lindex $pair 0] swapMaster [[ord::get_db] findMaster [lindex $pair 1]]
   }
-  estimate_parasitics -placement
-  set splits 0
-  foreach entry $grouped {
-    lassign $entry loads groups
-    group_clock_net $loads $groups $group_master ${prefix}_$splits
-    incr splits
+  set copies 0
+  set index 0
+  foreach entry $shared {
+    lassign $entry driver loads groups
+    incr copies [share_clock_net $driver $loads $groups ${prefix}_$index]
+    incr index
   }
-  foreach entry $rebuffer {
-    lassign $entry net driver loads worst
-    if {[llength $loads] > 1 && [pin_spread $loads] > 10.0} {
-      split_clock_net $net $loads $split_master ${prefix}_$splits
-    } else {
-      repeat_clock_net $net $driver $loads $split_master ${prefix}_$splits
-    }
-    incr splits
-  }
+  global_connect
   estimate_parasitics -placement
-  puts "Clock slew repair: [llength $over] nets over $target ps, [llength $grouped] cut into groups of up to\
-    $group_load fF, [llength $upsize] drivers upsized, [llength $rebuffer] nets split or buffered"
-  return [llength $over]
+  puts "Clock slew repair: [llength $over] nets over $target ps, [llength $upsize] drivers upsized,\
+    [llength $shared] nets shared among $copies copies of their drivers, [llength $left] left"
+  foreach entry $left {
+    puts [format "Clock slew repair: %s left at %.1f ps, one load and no larger driver" {*}$entry]
+  }
+  return [list [llength $over] [expr {[llength $upsize] + [llength $shared]}]]
 }
 
 # Print the number of clock pins over a slew and the worst of them, on the parasitics in place

@@ -65,6 +65,12 @@ foreach net [$block getNets] {
   }
 }
 
+# Check that the repairs kept every sink of a clock at one depth
+source $::env(FLOW_DIR)/clock_depth.tcl
+if {[report_clock_depth "after the tree repairs" {core_clk reg_clk}]} {
+  error "tree: the repairs left a clock's sinks at more than one depth"
+}
+
 # Write the repaired tree for the copy to 4_cts
 write_db $::env(RESULTS_DIR)/4_1_cts.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/4_cts.sdc

@@ -34,6 +34,21 @@ foreach library $libraries {
 read_db $::env(ECO_INPUT)
 read_spef $::env(ECO_SPEF)
 set ::clock_tree_built 1
+
+# Leave scan_en free in shift mode
+# The kit's clock gates pass no clock edge with SE held at 1, so with the SDC's case value every
+# register behind a gate would go unclocked and its shift hold untimed. Free, scan_en clocks every
+# register and times both SI and D, and the port budgets count from the mean of all registers, as
+# in sign-off.
+if {$::env(ECO_MODE) eq "shift"} {
+  rename set_case_analysis held_case_analysis
+  proc set_case_analysis {value objects} {
+    set kept [lsearch -all -inline -not -exact [lmap object $objects { get_full_name $object }] scan_en]
+    if {[llength $kept]} {
+      held_case_analysis $value [get_ports $kept]
+    }
+  }
+}
 read_sdc $::env(ECO_SDC)
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -199,6 +214,19 @@ proc report_over {label what over target when} {
     [expr {[llength $over] ? [format "%.1f ps at %s" {*}[lrange [lindex $over 0] 0 1]] : "none"}]]
 }
 
+# Print the worst hold of the design with its path, and the endpoints that miss
+proc report_hold {label when} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set misses [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 \
+    -endpoint_path_count 1]]
+  set path [lindex [find_timing_paths -path_delay min -sort_by_slack] 0]
+  set from [get_full_name [get_property $path startpoint]]
+  set to [get_full_name [$path pin]]
+  puts [format "eco: %s: hold %.1f ps %s, %d endpoints below 0 ps, worst from %s to %s" $label $worst $when \
+    $misses $from $to]
+}
+
+report_hold $label "before the swaps"
 if {$corner eq "slow"} {
   set target $::env(ECO_SLEW_TARGET)
   set clock_target $::env(ECO_CLOCK_SLEW_TARGET)
@@ -286,6 +314,7 @@ if {$corner eq "slow"} {
   }
   close $channel
   puts [format "eco: %s: setup %.1f ps" $label [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  report_hold $label "after the swaps"
 } else {
   # Hold through each swapped cell, and the worst hold of the design
   set worst_swapped 1e9

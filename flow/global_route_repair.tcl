@@ -34,6 +34,18 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_timing.rpt
 check_placement -verbose
 
+# Repair shift hold once more, after the last clock edit
+# The clock slew repair on the global routes moves the clock of every register below a shared net,
+# after the tree stage's shift repair. Both corners are repaired, with a 5 ps margin as in the tree
+# stage.
+set ::shift_hold_estimate global_routing
+set ::env(HOLD_SLACK_MARGIN) 5
+global_route -start_incremental
+source $::env(FLOW_DIR)/shift_hold.tcl
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_shift_hold.rpt
+check_placement -verbose
+
 # Report and write the database for detailed routing
 estimate_parasitics -global_routing
 report_check_types -max_slew -violators -digits 1 > $::env(REPORTS_DIR)/global_route_slew_after.rpt
