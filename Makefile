@@ -57,10 +57,11 @@ ROUTE_STAMP := $(call stamp,route,$(GLOBAL_ROUTE_REPAIR_STAMP) $(ROUTE_INPUTS))
 ECO_STAMP := $(call stamp,eco,$(ROUTE_STAMP) $(SDC) $(SHIFT_SDC) flow/eco.tcl flow/eco_drc.tcl flow/eco_extract.tcl flow/eco_size.tcl \
   flow/eco_route.tcl flow/eco_targets.mk)
 ECO_VT_STAMP := $(call stamp,eco_vt,$(ECO_STAMP) flow/eco_vt.tcl flow/eco_vt_size.tcl)
+ECO_V1_STAMP := $(call stamp,eco_v1,$(ECO_VT_STAMP) flow/eco_v1.tcl flow/v1_scan.tcl flow/eco_drc.tcl)
 TIMING_STAMP := $(call stamp,timing_reports,$(SDC) flow/report_timing.tcl)
 
-# Database that the final stage takes: the routed one after both slew rounds
-FINAL_SOURCE := $(BUILD)/eco_vt.odb
+# Database that the final stage takes: the routed one after both slew rounds and the V1 corner ECO
+FINAL_SOURCE := $(BUILD)/eco_v1.odb
 
 # Slew targets of the ECO, in a file of their own so that the ECO's stamp follows them
 include flow/eco_targets.mk
@@ -78,7 +79,7 @@ cts: $(BUILD)/cts.odb $(REPORTS)/cts_setup.rpt $(REPORTS)/cts_hold.rpt $(REPORTS
   $(REPORTS)/clock_tree_fast.rpt
 global-route: $(BUILD)/global_route_repaired.odb $(REPORTS)/global_route_setup.rpt $(REPORTS)/global_route_hold.rpt
 route: $(BUILD)/routed.odb
-eco: $(BUILD)/eco_vt.odb
+eco: $(BUILD)/eco_v1.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds $(REPORTS)/final_setup.rpt $(REPORTS)/final_hold.rpt
 
 # Synthesize
@@ -154,6 +155,12 @@ $(BUILD)/eco_vt.odb: $(BUILD)/eco.odb $(ECO_VT_STAMP)
 	QT_QPA_PLATFORM=offscreen $(STAGE) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt \
 	  ECO_INPUT=$(CURDIR)/$< ECO_OUTPUT=$(CURDIR)/$@ ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) \
 	  ECO_CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW_TARGET)
+
+# Route again each via that the router put too near another V1 cut at the corners
+$(BUILD)/eco_v1.odb: $(BUILD)/eco_vt.odb $(ECO_V1_STAMP)
+	@echo "flow: V1 corner ECO"
+	QT_QPA_PLATFORM=offscreen $(ROUTE_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/eco_v1.tcl RUN_LOG_NAME_STEM=5_6_eco_v1 \
+	  ECO_INPUT=$(CURDIR)/$< ECO_OUTPUT=$(CURDIR)/$@
 
 # Final database, DEF and netlist, written before extraction, then parasitics
 # The kit has one set of extraction rules, so one SPEF serves every corner, whatever its name.
@@ -433,7 +440,7 @@ signoff: final
 adopt-build:
 	@echo "flow: taking the build in $(BUILD) as up to date"
 	touch -c -d "@$$(date +%s.%N)" $(addprefix $(BUILD)/,synth.v synth.odb floorplan.odb global_placed.odb placed.odb \
-	  cts.odb global_routed.odb global_route_repaired.odb routed.odb eco.odb eco_vt.odb final.def final.v final.spef final.odb final.gds) \
+	  cts.odb global_routed.odb global_route_repaired.odb routed.odb eco.odb eco_vt.odb eco_v1.odb final.def final.v final.spef final.odb final.gds) \
 	  $(wildcard $(REPORTS)/*.rpt) $(MODEL_SDC) $(VIEW_FILES)
 
 clean:

@@ -108,13 +108,19 @@ proc clone_clock_driver {driver name x y} {
 }
 
 # Share a clock net's loads among its driver and copies of it, a group of near loads each
-# The driver keeps the group whose centre lies nearest it, and each copy is placed at its group's
-# centre. The copies hang on the driver's own input, so every sink keeps the number of cells between
-# it and the clock port that the tree gave it.
+# The copies hang on the driver's own input, so every sink keeps the number of cells between it and
+# the clock port that the tree gave it. The driver keeps the group whose centre lies nearest it. A
+# copy that drives registers or macros is placed at its group's centre. A copy that drives tree
+# cells is placed beside the driver, since a copy far from it lengthens the net above, whose slew
+# then calls for copies one level higher on the next pass.
 proc share_clock_net {driver loads groups name} {
   set points {}
+  set trunk 1
   foreach iterm $loads {
     lappend points [list $iterm {*}[pin_centre $iterm]]
+    if {![regexp {^(BUF|INV|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set trunk 0
+    }
   }
   set groups [cut_points $points $groups]
   lassign [pin_centre [output_of $driver]] driver_x driver_y
@@ -133,7 +139,8 @@ proc share_clock_net {driver loads groups name} {
   set index 0
   foreach group $groups {
     if {$index != $keep} {
-      set net [clone_clock_driver $driver ${name}_$index {*}[points_centroid $group]]
+      set place [expr {$trunk ? [list $driver_x $driver_y] : [points_centroid $group]}]
+      set net [clone_clock_driver $driver ${name}_$index {*}$place]
       foreach point $group {
         set iterm [lindex $point 0]
         $iterm disconnect
@@ -143,6 +150,17 @@ proc share_clock_net {driver loads groups name} {
     incr index
   }
   return [expr {[llength $groups] - 1}]
+}
+
+# Tell whether a cell's input hangs on a port
+# The port must drive its root buffer alone, so the root buffer is never copied.
+proc root_buffer {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Bring the clock pins within the slew target, keeping the tree's depth
@@ -155,8 +173,8 @@ proc share_clock_net {driver loads groups name} {
 # groups of near loads as its pins' load needs. At SS the kit's table gives a BUFx12f 54 ps into
 # 46 fF, eight ICGx8DC clock pins, and a BUFx16f 26 ps into 23 fF.
 # Nets that a port drives are left alone, since any change to them here stopped the parasitics
-# estimate (EST-0104). A net with one load and its driver at the top of the ladder is left as it is
-# and counted, since only a cell in series could help it.
+# estimate (EST-0104). A net with one load and its driver at the top of the ladder, and the net
+# below a root buffer, are left as they are and counted, since only a cell in series could help them.
 # Returns the number of nets over the target and the number of them edited.
 proc repair_clock_slew {target prefix {group_load 0.0}} {
   set ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -174,6 +192,10 @@ proc repair_clock_slew {target prefix {group_load 0.0}} {
     if {$driver eq ""} {
       continue
     }
+    if {[root_buffer $driver]} {
+      lappend left [list [$net getName] $worst "the port's own buffer"]
+      continue
+    }
     set groups [expr {[llength $loads] > 1 ? 2 : 1}]
     if {$group_load > 0.0 && [llength $loads] > 1} {
       set groups [expr {max(2, int(ceil([pin_load $loads] / $group_load)))}]
@@ -187,7 +209,7 @@ proc repair_clock_slew {target prefix {group_load 0.0}} {
     } elseif {$groups > 1} {
       lappend shared [list $driver $loads $groups]
     } else {
-      lappend left [list [$net getName] $worst]
+      lappend left [list [$net getName] $worst "one load and no larger driver"]
     }
   }
 
@@ -199,6 +221,8 @@ proc repair_clock_slew {target prefix {group_load 0.0}} {
   set index 0
   foreach entry $shared {
     lassign $entry driver loads groups
+    puts [format "Clock slew repair: %s (%s), %d loads, shared in %d" [$driver getName] \
+      [[$driver getMaster] getName] [llength $loads] $groups]
     incr copies [share_clock_net $driver $loads $groups ${prefix}_$index]
     incr index
   }
@@ -207,7 +231,7 @@ proc repair_clock_slew {target prefix {group_load 0.0}} {
   puts "Clock slew repair: [llength $over] nets over $target ps, [llength $upsize] drivers upsized,\
     [llength $shared] nets shared among $copies copies of their drivers, [llength $left] left"
   foreach entry $left {
-    puts [format "Clock slew repair: %s left at %.1f ps, one load and no larger driver" {*}$entry]
+    puts [format "Clock slew repair: %s left at %.1f ps, %s" {*}$entry]
   }
   return [list [llength $over] [expr {[llength $upsize] + [llength $shared]}]]
 }

@@ -14,11 +14,12 @@ if {[catch {
 # Repair the clock slew on the global routes
 # The tree's repair works on placement estimates. Each pass takes the nets still over the target
 # once the nets that the pass before edited have routes of their own, until none is over or none
-# can be edited. A net whose loads' pins add up to more than 20 fF is shared among as many copies
+# can be edited. Copies of a driver load the net above it, so the repair climbs the tree a level a
+# pass, and the tree has seven. A net whose loads' pins add up to more than 20 fF is shared among as many copies
 # of its driver as that load needs. The target leaves 7 ps for the routed wires.
 source $::env(FLOW_DIR)/clock_slew.tcl
 set clock_slew_target 38.0
-for {set pass 1} {$pass <= 4} {incr pass} {
+for {set pass 1} {$pass <= 8} {incr pass} {
   estimate_parasitics -global_routing
   report_clock_slew "global route, before pass $pass" $clock_slew_target
   global_route -start_incremental
