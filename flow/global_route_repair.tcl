@@ -40,6 +40,14 @@ check_placement -verbose
 # stage.
 set ::shift_hold_estimate global_routing
 set ::env(HOLD_SLACK_MARGIN) 5
+
+# Give the port budget helper an empty record of reference-pin delays
+# The session's constraints come from the written 5_1_grt.sdc, which does not load the helper, while
+# the mode switch expects the record that the helper keeps. The functional SDC that the switch reads
+# loads the helper itself.
+namespace eval ::clock_arrival {
+  variable referenced {}
+}
 global_route -start_incremental
 source $::env(FLOW_DIR)/shift_hold.tcl
 detailed_placement
