@@ -57,10 +57,13 @@ ROUTE_STAMP := $(call stamp,route,$(GLOBAL_ROUTE_REPAIR_STAMP) $(ROUTE_INPUTS))
 ECO_STAMP := $(call stamp,eco,$(ROUTE_STAMP) $(SDC) $(SHIFT_SDC) flow/eco.tcl flow/eco_drc.tcl flow/eco_extract.tcl flow/eco_size.tcl \
   flow/eco_route.tcl flow/eco_targets.mk)
 ECO_VT_STAMP := $(call stamp,eco_vt,$(ECO_STAMP) flow/eco_vt.tcl flow/eco_vt_size.tcl)
-ECO_V1_STAMP := $(call stamp,eco_v1,$(ECO_VT_STAMP) flow/eco_v1.tcl flow/v1_scan.tcl flow/eco_drc.tcl)
+ECO_HOLD_STAMP := $(call stamp,eco_hold,$(ECO_VT_STAMP) $(SDC) $(SHIFT_SDC) flow/eco_hold.tcl flow/eco_hold_check.tcl \
+  flow/eco_extract.tcl flow/eco_route.tcl flow/eco_drc.tcl flow/modes.tcl flow/shift_hold.tcl flow/parasitics.tcl)
+ECO_V1_STAMP := $(call stamp,eco_v1,$(ECO_HOLD_STAMP) flow/eco_v1.tcl flow/v1_scan.tcl flow/eco_drc.tcl)
 TIMING_STAMP := $(call stamp,timing_reports,$(SDC) flow/report_timing.tcl)
 
-# Database that the final stage takes: the routed one after both slew rounds and the V1 corner ECO
+# Database that the final stage takes: the routed one after both slew rounds, the hold ECO and the V1
+# corner ECO
 FINAL_SOURCE := $(BUILD)/eco_v1.odb
 
 # Slew targets of the ECO, in a file of their own so that the ECO's stamp follows them
@@ -156,10 +159,16 @@ $(BUILD)/eco_vt.odb: $(BUILD)/eco.odb $(ECO_VT_STAMP)
 	  ECO_INPUT=$(CURDIR)/$< ECO_OUTPUT=$(CURDIR)/$@ ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) \
 	  ECO_CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW_TARGET)
 
+# Repair hold at SS and FF in both modes after the last clock edit, and route the new cells, at 8 threads
+$(BUILD)/eco_hold.odb: $(BUILD)/eco_vt.odb $(ECO_HOLD_STAMP)
+	@echo "flow: post-route hold ECO"
+	QT_QPA_PLATFORM=offscreen $(STAGE) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold \
+	  ECO_INPUT=$(CURDIR)/$< ECO_OUTPUT=$(CURDIR)/$@
+
 # Route again each via that the router put too near another V1 cut at the corners
-$(BUILD)/eco_v1.odb: $(BUILD)/eco_vt.odb $(ECO_V1_STAMP)
+$(BUILD)/eco_v1.odb: $(BUILD)/eco_hold.odb $(ECO_V1_STAMP)
 	@echo "flow: V1 corner ECO"
-	QT_QPA_PLATFORM=offscreen $(ROUTE_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/eco_v1.tcl RUN_LOG_NAME_STEM=5_6_eco_v1 \
+	QT_QPA_PLATFORM=offscreen $(ROUTE_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/eco_v1.tcl RUN_LOG_NAME_STEM=5_7_eco_v1 \
 	  ECO_INPUT=$(CURDIR)/$< ECO_OUTPUT=$(CURDIR)/$@
 
 # Final database, DEF and netlist, written before extraction, then parasitics
@@ -440,7 +449,7 @@ signoff: final
 adopt-build:
 	@echo "flow: taking the build in $(BUILD) as up to date"
 	touch -c -d "@$$(date +%s.%N)" $(addprefix $(BUILD)/,synth.v synth.odb floorplan.odb global_placed.odb placed.odb \
-	  cts.odb global_routed.odb global_route_repaired.odb routed.odb eco.odb eco_vt.odb eco_v1.odb final.def final.v final.spef final.odb final.gds) \
+	  cts.odb global_routed.odb global_route_repaired.odb routed.odb eco.odb eco_vt.odb eco_hold.odb eco_v1.odb final.def final.v final.spef final.odb final.gds) \
 	  $(wildcard $(REPORTS)/*.rpt) $(MODEL_SDC) $(VIEW_FILES)
 
 clean:

@@ -7,8 +7,8 @@
 #      session of its own (flow/eco_size.tcl): for a data pin's driver a faster threshold voltage
 #      first, which keeps every wire, and one size up where the driver is already at the fastest;
 #      for a clock pin's driver one size up at the same threshold voltage;
-#   3. check hold through every swapped cell at the fast corner in both modes, and the whole
-#      design's hold when a clock driver was swapped;
+#   3. check hold through every swapped data cell at the fast corner in both modes; the hold stage
+#      after the slew rounds (flow/eco_hold.tcl) repairs the whole design's hold;
 #   4. apply the swaps here. Only when a cell changed size does the stage legalize it, with every
 #      other cell locked, route the nets on it again, and refill.
 # The routed slew of a long net can be a third above the global route's estimate (main run 7:

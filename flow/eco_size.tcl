@@ -9,8 +9,8 @@
 # for its nets. The driver of each clock pin whose slew is over ECO_CLOCK_SLEW_TARGET goes one size
 # up in its family at the same threshold voltage, so that the tree's cells keep one flavor and their
 # delays track from corner to corner, and only at the largest size to a faster flavor. At the fast
-# corner the session checks hold through every swapped data cell, and the whole design's hold once a
-# clock cell was swapped, since that moves the clock of every register below it.
+# corner the session checks hold through every swapped data cell, and reports the whole design's
+# hold once a clock cell was swapped, since that moves the clock of every register below it.
 # Each corner and mode is timed in a session of its own, as sign-off does, so that the SDC's
 # derates follow the corner.
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -342,7 +342,11 @@ if {$corner eq "slow"} {
   if {$worst_swapped < 0} {
     error "eco: a swapped cell misses hold in the $label"
   }
+  # A swapped clock driver moves the clock of every register below it, so the hold of the whole
+  # design is left to the hold stage that follows the slew rounds (flow/eco_hold.tcl), which repairs
+  # it at both corners in both modes after the last clock edit and fails if any miss is left.
   if {$clock_swaps && $worst < 0} {
-    error "eco: the design misses hold in the $label after $clock_swaps clock drivers were swapped"
+    puts [format "eco: %s: hold %.1f ps after %d clock drivers were swapped, left to the hold stage" \
+      $label $worst $clock_swaps]
   }
 }

@@ -273,7 +273,10 @@ if {$corner eq "slow"} {
   if {$worst_swapped < 0} {
     error "eco: a swapped cell misses hold in the $label"
   }
+  # The hold stage that follows (flow/eco_hold.tcl) repairs the whole design's hold after this last
+  # clock edit and fails if any miss is left.
   if {$clock_swaps && $worst < 0} {
-    error "eco: the design misses hold in the $label after $clock_swaps clock drivers were swapped"
+    puts [format "eco: %s: hold %.1f ps after %d clock drivers were swapped, left to the hold stage" \
+      $label $worst $clock_swaps]
   }
 }
