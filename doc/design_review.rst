@@ -374,19 +374,22 @@ run for that reading. Its findings and what covers each:
      - Routed clock slew can exceed the placement estimate by up to 1.46
        times on long nets, and the tree cells are fixed.
      - serious
-     - Clock pins are repaired to 40 ps after the tree. On the global routes
-       the repair cuts each net whose load pins exceed 20 fF into groups
-       behind ``BUFx16f`` buffers, splits or buffers the others, and repeats
-       until no net is over 38 ps. After the route, the ECO takes the driver
-       of each clock pin over 41 ps at SS one size up, and then to SLVT; a
+     - Clock pins are repaired to 40 ps after the tree and to 38 ps on the
+       global routes, where the repair runs pass by pass until no net is
+       over. A net over the target gets a larger driver or shares its loads
+       with copies of its driver on the same input, so every sink keeps its
+       depth below the port. After the route, the ECO takes the driver of
+       each clock pin over 41 ps at SS one size up, and then to SLVT; a
        second round by threshold voltage alone follows on the ECO's
        rerouted database.
      - own checks ``clock_slew`` and ``clock_slew_ss`` on main run 12's
-       extracted layout (runs/main_12.rst): no pin over 45 ps, worst 38.1 ps
-       at SS, 30.5 ps at TT and 29.0 ps at FF. Main run 11 had 10 pins over
-       at SS (48.3 ps) and 1 at FF. The repair also split trunk nets, which
-       cost main run 12 the sign-off items for shift-mode hold and port
-       register skew at SS (README, Known issues)
+       final layout with the earlier repair (38.1 ps worst at SS,
+       runs/main_12.rst); for the repair of the present flow, main run 13's
+       global-route stage (no clock pin over 38 ps, every sink at one depth)
+       and its routed extraction (43.2 ps worst at SS, runs/main_13.rst).
+       Own check ``clock_depth`` fails on main run 12's final layout, whose
+       repair put buffers in series on some branches. The own checks have
+       not yet run on a final layout of the present flow
    * - L3
      - Equal buffer counts do not make equal delays: gates, leaf buffers and
        SRAM buffers drive different loads.
@@ -394,7 +397,12 @@ run for that reading. Its findings and what covers each:
      - Measured by branch type after the tree.
      - ``clock_tree_slow.rpt`` of main run 10's tree: gated flops 295.5 ps,
        ungated 296.7 ps, SRAMs 275 to 337 ps, port flops within 48.7 ps of
-       the mean; sign-off ``clocks`` and ``slack`` at FF in both modes
+       the mean; sign-off ``clocks`` and ``slack`` at FF in both modes. On
+       main run 13's routed extraction the copies that the clock slew
+       repair adds, which drive one or two cells, made shared branches
+       early: 208.7 to 281.1 ps at SS without derates, port flops within
+       32.2 ps of the mean, and hold at FF down to -14.9 ps, which the
+       post-route hold ECO repairs (runs/main_13.rst, Hold after the route)
    * - L4
      - The planned top of the tree lies over cluster 0's SRAM column, and
        the upper levels have no length limit.

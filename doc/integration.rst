@@ -9,9 +9,13 @@ own clock sets the bounds and the cluster enables.
 
 This page tells you how to place the block in the SoC. The ports, formats,
 registers and reset behaviour are specified in "Batch splitter interface", and
-the implementation is described in "Batch splitter plan". Every layout figure
-on this page is from main run 12, the layout with ``core_clk`` on the south
-edge, the scripted clock tree and the clock slew repair on the global routes.
+the implementation is described in "Batch splitter plan". The layout figures
+on this page are from main run 12, the layout with ``core_clk`` on the south
+edge, the scripted clock tree and the clock slew repair on the global routes,
+as its sign-off run at commit 735d117 gave them, except where a figure names
+another run. Main run 12 is not signed off (Open items), and the present flow's
+run, main run 13, has no final layout yet, so every figure here will change
+with it.
 
 The block at a glance
 ---------------------
@@ -29,7 +33,7 @@ Signal routing        flow settings      M2 to M7
 Supply grid           flow settings      rails on M1 and M2, straps on M5 to M9, supply pins on M9
 Starting utilization  synthesis          46.5% (standard cells and SRAMs over the core)
 Cells                 synthesis          55,965 with the eight SRAMs
-Power                 sign-off           57.1 mW at the typical corner with the workload's activity
+Power                 sign-off           57.6 mW at the typical corner with the workload's activity
 ====================  =================  ====================================================
 
 Pins
@@ -106,10 +110,13 @@ on clock pins and 70 ps on data pins at every corner.
 Port budgets count from the mean arrival of each clock at the block's port
 registers, so your clock tree must balance to that arrival. The sign-off
 run's clock check reads it on its own extraction, midway between the early and
-late arrivals with the SDC's derates.
+late arrivals with the SDC's derates. Main run 12's sign-off run gives
+``core_clk`` a mean of 308.9 ps at SS; its other means were not kept in the
+run's records, so the table gives main run 11's, from its sign-off run:
 
 ======  =================  ================
 Corner  ``core_clk`` (ps)  ``reg_clk`` (ps)
+        main run 11        main run 11
 ======  =================  ================
 SS      297.7              99.9
 TT      222.7              73.9
@@ -404,3 +411,9 @@ after the clock port at SS against a port register mean of 308.9 ps, and the
 scan input of chain 7, timed against a reference register clocked at 276.6 ps,
 reaches a first flop clocked at 375.0 ps. The port budgets hold at TT and FF;
 at SS six port registers are over by up to 0.06 ps.
+
+The present flow answers the hold, port skew and DRC misses: its clock slew
+repairs keep every sink at one depth below its port, hold is repaired after
+the global-route repairs and again after the route at SS and FF in both
+modes, and each via under the kit's V1 corner spacing is routed again. None
+of this is proven on a signed-off layout yet.

@@ -359,19 +359,28 @@ two leaf buffers, and these and its 6 gates on one tap next to its pin.
 
 As built, every sink sees the same number of buffers from its port, and the
 skew that remains comes from wire and load differences within a level. The
-clock slew repair after the tree splits the nets whose pins it estimates
-over 40 ps, each half behind a BUFx12f. On the global routes it cuts each net
-over 38 ps whose load pins exceed 20 fF into groups behind BUFx16f buffers,
-splits the others, and repeats until none is over. Each split adds a buffer
-on those branches only, and turns a split gate's output net into trunk; in
-main run 12 it split trunk nets between tree levels too, which unbalanced
-the tree (runs/main_12.rst). Each tree cell is fixed on the free site
-nearest its planned point whose row misses the M6 straps (0.672 um of every
-4.32 um) and whose trunk pin keeps at least 40 nm clear of the M5 straps, so
-that the climb to M6 needs no jog. Other cells are legalized around them. The
-global router gives the trunk nets only M6 and M7, and the leaf nets the signal
-layers. The tree builder runs only on the two port nets, which reach their
-root buffers alone, so it adds nothing.
+clock slew repairs keep that count. A net over its target gets a larger
+driver where the driver itself is slow, and otherwise its loads are shared
+among the driver and copies of the driver on the same input net, so no cell
+is put in series. After the tree, each net that the placement estimate puts
+over 40 ps is shared in two. On the global routes, each net over 38 ps is
+shared among as many copies as its pins' load needs at 20 fF a copy, and the
+repair runs again on fresh global-route parasitics until no net is over. A
+copy that drives tree cells is placed beside its driver, so that the net
+above gains a pin and no wire, and a copy that drives registers goes to the
+centre of its group. The copies load the net above, so the repair climbs the
+tree by a level a pass. The root buffer is never copied, since the port must
+drive it alone. The tree stage and the global-route stage stop if the sinks
+of a clock sit at more than one depth (``flow/clock_depth.tcl``), and the own
+check ``clock_depth`` reads the final layout.
+
+Each tree cell is fixed on the free site nearest its planned point whose row
+misses the M6 straps (0.672 um of every 4.32 um) and whose trunk pin keeps at
+least 40 nm clear of the M5 straps, so that the climb to M6 needs no jog.
+Other cells are legalized around them. The global router gives the trunk nets
+only M6 and M7, and the leaf nets the signal layers. The tree builder runs
+only on the two port nets, which reach their root buffers alone, so it adds
+nothing.
 
 The tree carries no non-default rule. Main run 9's global router dropped the
 tree builder's double-spacing rule on 29 clock nets to relieve congestion,
@@ -447,22 +456,31 @@ Port budgets count from the mean clock arrival at the registers. Every port
 is registered at the block edge. Paths between the clocks get set_max_delay
 1176 ps with -ignore_clock_latency and a hold false path.
 
-The flow repairs with margins that cover the gap between its estimates and
-the routed, extracted layout. Setup is repaired to 10 ps and hold to 5 ps
-from the tree on. Data slew is repaired to 56 ps, 80% of the 70 ps limit,
-because main run 6, repaired to the limit, ended with 477 pins between 70 and
-111 ps. Clock pins are repaired to 40 ps against 45, once on placement
-estimates after the tree and twice on the global routes, whose parasitics
-come closer to the routed wires. After the route, the slew ECO stage takes
-every data pin over 66 ps and every clock pin over 41 ps at SS on the
-extracted layout, each 4 ps under its limit: in main run 7 the routed slew of
-nets over 45 um was a median 1.07 times their global-route estimate and up to
-1.46 times, which no margin before the route covers without buffering
-thousands of nets (runs/eco_3.rst). A clock pin's driver goes one size up at
-the same threshold voltage, and to a faster one only at the largest size. A
-resized cell is legalized and its nets are routed anew, so a second round, by
-threshold voltage alone, follows on the ECO's database with its own
-extraction; it moves no cell and no wire (runs/main_11.rst).
+The flow repairs with margins that cover the gap between its estimates and the
+routed, extracted layout. Setup is repaired to 10 ps and hold to 5 ps from the
+tree on. Data slew is repaired to 56 ps, 80% of the 70 ps limit, because main
+run 6, repaired to the limit, ended with 477 pins between 70 and 111 ps. Clock
+pins are repaired to 40 ps against 45 on placement estimates after the tree,
+and to 38 ps on the global routes, whose parasitics come closer to the routed
+wires. Shift-mode hold is repaired at SS and FF after the tree and again after
+the global-route repairs, the last clock edits before the route. After the route, the
+slew ECO stage takes every data pin over 66 ps and every clock pin over 41 ps
+at SS on the extracted layout, each 4 ps under its limit: in main run 7 the
+routed slew of nets over 45 um was a median 1.07 times their global-route
+estimate and up to 1.46 times, which no margin before the route covers without
+buffering thousands of nets (runs/eco_3.rst). A clock pin's driver goes one
+size up at the same threshold voltage, and to a faster one only at the largest
+size. A resized cell is legalized and its nets are routed anew, so a second
+round, by threshold voltage alone, follows on the ECO's database with its own
+extraction; it moves no cell and no wire (runs/main_11.rst). The slew rounds
+can swap clock drivers, and the routed clock wires move the registers' clock
+arrivals away from the global route's estimate, so the hold ECO then repairs
+hold at SS and FF in both modes on the routed extraction, routes the new
+cells, and fails if any endpoint still misses; main run 13's routed database
+read -14.9 ps at FF before it (runs/main_13.rst). Last, the V1
+corner ECO routes each via again that the router put under 23 nm corner to
+corner from another V1 cut, the kit's rule V1.S.2, which the router's
+technology LEF does not carry (runs/main_13.rst).
 
 Floorplan
 ---------

@@ -377,6 +377,19 @@ SRAMs.
      - 0 (router, also in the ECO route); 1 marker at sign-off
      - 57.5% (sign-off)
      - ``main_12.rst``
+   * - main-13
+     - every stage from an empty build folder at commit 39162fc through the
+       detailed route, with the clock slew repairs sharing loads among
+       copies of the driver; the slew ECO stopped on hold at FF after it
+       swapped the root buffer of ``core_clk``; the hold ECO of commit
+       247b7b0 follows (not finished in this record)
+     - +3.3 (flow extraction, SS, routed)
+     - 0.0
+     - -14.9 / not read (flow extraction, FF, routed)
+     - 0 at global route
+     - 0 (router)
+     - not read
+     - ``main_13.rst``
 
 place-1 was repeated with the same results (``place_1.rst``). Between place-0
 and place-1 only the functional SDC changed: its false paths

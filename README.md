@@ -23,8 +23,10 @@ and `make signoff` at commit d949609 ended in SIGNOFF PASS, as did `--release` o
 Main run 12 (runs/main_12.rst) is main run 10 (`core_clk` on the south edge, the scripted clock
 trees) with the clock slew repair on the global routes cutting heavily loaded clock nets into
 groups and repeating until no net is over its target. `make final` built it from an empty build
-folder at commit 735d117, whose flow inputs are those of HEAD, and the figures in its column come
-from `make signoff` on that build at the same commit (runs/signoff_main_12.txt).
+folder at commit 735d117, and the figures in its column come from `make signoff` on that build at
+the same commit (runs/signoff_main_12.txt). The flow at HEAD differs from it in the clock slew
+repairs, the shift-mode hold repair after the global route and the stages after the route; its
+run, main run 13, has no final layout yet (Status).
 
 | Target | Specification | Release 1.0 (main run 9) | Main run 12 |
 |---|---|---|---|
@@ -58,12 +60,23 @@ commit ba1d32e, signed off by the recorded sign-off run at commit d949609. Every
 tool passes, but the block is not signed off against the whole statement of work: its clock trunk
 requirement (95% on M6 and M7) is not met.
 
-Main run 12 is the layout that make builds at HEAD. Its `make signoff` at commit 735d117 FAILED:
+Main run 12 is the last layout that was signed off. Its `make signoff` at commit 735d117 FAILED:
 the sign-off run ended in SIGNOFF FAIL with 25 checks passed and `slack`, `clocks` and `drc` failed
 (runs/signoff_main_12.txt, figures recorded in runs/signoff.csv; Known issues below). Every own check
 passed, the clock slew checks at every corner among them, but `clock_layers`, which misses its target
 under its row in `signoff/pending`. The block is not accepted on main run 12, and no `--release` run
 was made on it.
+
+Main run 13 (runs/main_13.rst) is the flow of HEAD, whose clock slew repairs share an overloaded
+clock net's loads among copies of its driver, so that every sink keeps its depth below the port.
+`make final` built it from an empty build folder at commit 39162fc through the detailed route: the
+tree and global-route stages ended with every sink of `core_clk` 7 cells below its port and every
+sink of `reg_clk` 3, no clock pin over 38 ps on the global routes, and no routing overflow. The
+routed database missed hold on the flow's extraction, -14.9 ps at FF (76 endpoints in functional
+mode, 78 in shift mode) and -5.2 ps at SS (1), and the slew ECO stopped on it. The post-route hold
+ECO (`flow/eco_hold.tcl`, commit 247b7b0) is the flow's answer; its repair was run on a copy of the
+routed database (395 cells, hold +5.0 ps at FF in shift mode and +3.0 ps in functional mode before
+their route), but main run 13 has no final layout, no own checks and no sign-off run yet.
 
 Closed:
 - The specification, the plan with the RTL freeze, its outline, planned size by unit, repair margins
@@ -80,11 +93,13 @@ Closed:
 - The scripted clock trees (doc/plan.rst, Clocking), with no non-default rule; main run 12's route
   took 29 min at 15.5 GB. The ECO routes in a session of its own and routes again where the router
   finds a pin without an access point.
-- Clock slew: every pin of both trees is under 45 ps at SS, TT and FF in both modes (own checks
-  `clock_slew` and `clock_slew_ss`: 38.1, 30.5 and 29.0 ps worst on main run 12). The repair on the
-  global routes cuts each clock net whose load pins exceed 20 fF into groups behind `BUFx16f`
-  buffers and repeats until no net is over 38 ps; main run 12's ECO then found no clock pin over
-  41 ps (runs/main_12.rst).
+- Clock slew on main run 12: every pin of both trees is under 45 ps at SS, TT and FF in both modes
+  (own checks `clock_slew` and `clock_slew_ss`: 38.1, 30.5 and 29.0 ps worst). Its repair on the
+  global routes, which cut clock nets into groups behind new buffers and so unbalanced the tree,
+  runs at commit 735d117 (runs/main_12.rst). The repair of HEAD shares the loads among copies of the
+  driver instead; on main run 13 it left no clock pin over 38 ps on the global routes, and the slew
+  ECO's extraction of the routed layout read 43.2 ps worst at SS, at the root buffer's load, which
+  the ECO then swapped to SLVT (runs/main_13.rst).
 - The post-route ECO takes clock pins over 41 ps at SS as well as data pins over 66 ps, and a second
   round by threshold voltage follows it on the rerouted database.
 - The aged SS view passes the views check (own check `views_ss_offset` on main run 12).
@@ -100,6 +115,17 @@ Closed:
 
 Open:
 - Shift-mode hold, port register skew and one DRC marker on main run 12: the Known issues below.
+  The flow of HEAD answers each (doc/plan.rst, Clocking and Margins; runs/main_13.rst): the clock
+  slew repairs no longer put buffers in series, a stage stops and the own check `clock_depth` fails
+  where a clock's sinks sit at more than one depth (it fails on main run 12's final layout), shift
+  hold is repaired after the global-route repairs, hold at SS and FF in both modes after the route,
+  and the V1 corner ECO routes again each via under the kit's V1.S.2 spacing. None of this is
+  proven on a final layout until main run 13 is finished and signed off.
+- Equal depth is not equal delay. In main run 13's routed tree a branch that the repair shared on
+  several levels runs through copies that drive one or two cells and arrives early: its registers'
+  arrivals spread from 208.7 to 281.1 ps at SS without derates, against 262.8 to 306.8 ps on the
+  global-route estimate. The port registers stay within 32.2 ps of their mean, and the hold ECO
+  pays for the rest with buffers (runs/main_13.rst, Hold after the route).
 - Clock trunk at 83.4% on M6 and M7 against 95% (own check `clock_layers`, in `signoff/pending`). The
   tree has 1,713 trunk pins, 0.277 a um of half-perimeter, set by the 516 gate copies that the
   registers' load needs and the 263 nets that the clock slew repairs split or cut into groups, and
@@ -162,8 +188,8 @@ You need the tools of this machine: Verilator, Icarus Verilog, Yosys (with
 |---|---|
 | `make ci` | the test command: the tests of the clock layer check and of the own check runner, the sign-off tool's lock, design, bench and mutant checks, the RTL coverage check, the flow through global placement with its constraint and floorplan checks, and an early sign-off run on the placed design |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement, with the timing reports |
-| `make eco` | the post-route slew ECO on the routed database (`flow/eco.tcl`): drivers of data pins over 66 ps at SS go to a faster threshold voltage, or one size up with a new route of their nets; drivers of clock pins over 41 ps at SS go one size up, and to a faster threshold voltage only at the largest size; then a second round by threshold voltage alone on the rerouted database (`flow/eco_vt.tcl`) |
-| `make final` | the clock tree with the scan chains, routing, the slew ECO, fill, extraction and GDS, with the timing reports |
+| `make eco` | the post-route ECOs on the routed database: the slew ECO (`flow/eco.tcl`), in which drivers of data pins over 66 ps at SS go to a faster threshold voltage, or one size up with a new route of their nets, and drivers of clock pins over 41 ps at SS go one size up, and to a faster threshold voltage only at the largest size; a second round by threshold voltage alone on the rerouted database (`flow/eco_vt.tcl`); the hold ECO at SS and FF in both modes, with a new route of the added cells (`flow/eco_hold.tcl`); and the V1 corner ECO, which routes again each via under 23 nm corner to corner from another V1 cut (`flow/eco_v1.tcl`) |
+| `make final` | the clock tree with the scan chains, routing, the post-route ECOs, fill, extraction and GDS, with the timing reports |
 | `make signoff` | everything to GDS, the own checks of the final layout (`make signoff-checks`, each run whatever the others give), then the whole sign-off run with `--record`, and a table of every check; it fails if an own check fails outside `signoff/pending` or the run is neither PASS nor OPEN |
 | `make derated-timing` | the derated setup report at SS in `build/batch_splitter/reports/derated_setup_ss.rpt`: the worst path of each clock and mode with the derate on each arc |
 | `make views` | the block's views for the SoC in `build/batch_splitter/views/` (GDS, LEF abstract, netlist with and without supplies, Liberty at SS, TT and FF, SPEF, the SDC of each mode), each read back in a fresh session |
