@@ -163,6 +163,16 @@ stage: a swapped clock driver moves every register below it, so the whole
 design had to meet hold at FF, and it did not. The misses were there before
 any swap.
 
+With the rule changed so that the slew rounds leave a whole-design miss to
+the hold ECO that follows them (commit 247b7b0), the slew ECO ran again on
+the same routed database, chose the same 8 swaps, routed the resized
+buffer's nets in its first attempt and took 41 min. The threshold-voltage
+round found nothing to swap in 6 min: no data pin over 66 ps, and 3 clock
+pins over 41 ps at SS, the worst 42.2 ps at ``core_clk_level4_0/A``, below the
+root buffer, now ``BUFx24`` in SLVT, and one at 41.2 ps below a clock gate,
+whose kind the ECO does not change. Setup at SS read +3.3 ps, hold at FF
+-14.9 ps in both modes.
+
 Hold after the route
 --------------------
 
@@ -233,3 +243,47 @@ sign-off run's FF derates do. The misses were scan links between registers on br
 delay, input port paths into the index skid buffer, and SRAM write data
 pins. The repair left every net of its 395 cells without a wire, the nets
 that it split included, so the route guides and routes all 790 of them.
+
+In the flow, on the threshold-voltage round's database, the hold ECO read
+the same misses before its repair (functional -5.2 ps at SS on 1 endpoint,
+-14.9 ps at FF on 76; shift mode -14.9 ps at FF on 78), and its repair
+added 389 cells, ending, before their route, at the same readings as on the
+copy: shift mode +20.9 ps at SS and +5.0 ps at FF, functional +3.0 ps at FF,
+setup +3.3 ps at SS.
+
+The new cells' 775 nets routed in the first attempt with no router
+violation, and the stage took 47 min. Its reading on the new extraction,
+each corner and mode in a session of its own with the corner's own derates:
+
+.. code-block:: text
+
+   eco: after the hold repair, func mode at the slow corner: hold 20.9 ps, 0 endpoints below 0 ps
+   eco: after the hold repair, func mode at the slow corner: setup 3.3 ps
+   eco: after the hold repair, shift mode at the slow corner: hold 20.9 ps, 0 endpoints below 0 ps
+   eco: after the hold repair, func mode at the fast corner: hold 6.4 ps, 0 endpoints below 0 ps,
+        worst from u_record_buffer.out_data[190]$_DFF_P_/QN to u_record_buffer.skid_data[264]$_DFF_P_/SI
+   eco: after the hold repair, shift mode at the fast corner: hold 6.4 ps, 0 endpoints below 0 ps
+
+V1 corner ECO
+-------------
+
+The V1 scan of the hold ECO's database found one pair under 23 nm corner
+to corner, where main run 12 had five:
+
+.. code-block:: text
+
+   eco: V1 scan: 223238 routed, 2331891 power and 155926 cell cuts, 1 corner pairs under 23 nm, 119 s
+   eco: pair: 18.4 nm, route core_clk_tap_94_net VIA12 (132.732 126.540) pin core_clk_tap_94_net
+        u_batch_writer.g_vertex_entry\[0\].u_gate.u_icg/CLK (132.710 126.504)
+
+The stage routes that net again with an obstruction over the old cut.
+
+Not done in this record
+-----------------------
+
+At the time of this record the V1 corner ECO, the final stage, the own
+checks and the sign-off run had not run on main run 13, so it has no final
+figures: no sign-off slack, port skew, DRC, clock trunk share, power or
+drop. Setup at SS is thin on the flow's extraction (+3.3 ps with the aging
+derate, where main run 12's sign-off read +31.8 ps); whether the sign-off
+run's extraction agrees was not read.

@@ -381,11 +381,13 @@ SRAMs.
      - every stage from an empty build folder at commit 39162fc through the
        detailed route, with the clock slew repairs sharing loads among
        copies of the driver; the slew ECO stopped on hold at FF after it
-       swapped the root buffer of ``core_clk``; the hold ECO of commit
-       247b7b0 follows (not finished in this record)
-     - +3.3 (flow extraction, SS, routed)
+       swapped the root buffer of ``core_clk``; with the hold ECO of commit
+       247b7b0 the slew rounds and the hold ECO ran (389 cells, hold +20.9
+       at SS and +6.4 at FF after their route); V1 corner ECO, final stage
+       and sign-off not run in this record
+     - +3.3 (flow extraction, SS, after the hold ECO)
      - 0.0
-     - -14.9 / not read (flow extraction, FF, routed)
+     - +6.4 / 0 (flow extraction, FF, after the hold ECO; -14.9 before it)
      - 0 at global route
      - 0 (router)
      - not read

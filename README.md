@@ -74,9 +74,11 @@ tree and global-route stages ended with every sink of `core_clk` 7 cells below i
 sink of `reg_clk` 3, no clock pin over 38 ps on the global routes, and no routing overflow. The
 routed database missed hold on the flow's extraction, -14.9 ps at FF (76 endpoints in functional
 mode, 78 in shift mode) and -5.2 ps at SS (1), and the slew ECO stopped on it. The post-route hold
-ECO (`flow/eco_hold.tcl`, commit 247b7b0) is the flow's answer; its repair was run on a copy of the
-routed database (395 cells, hold +5.0 ps at FF in shift mode and +3.0 ps in functional mode before
-their route), but main run 13 has no final layout, no own checks and no sign-off run yet.
+ECO (`flow/eco_hold.tcl`, commit 247b7b0) is the flow's answer. In main run 13 it added 389 cells,
+routed their nets with no router violation, and read hold on its new extraction at +20.9 ps at SS
+and +6.4 ps at FF in both modes, with setup at SS at +3.3 ps. The V1 corner ECO that follows found
+one via pair under the kit's corner spacing, against main run 12's five. Main run 13 has no final
+layout, no own checks and no sign-off run yet, so none of its figures is signed off.
 
 Closed:
 - The specification, the plan with the RTL freeze, its outline, planned size by unit, repair margins
