@@ -276,14 +276,21 @@ to corner, where main run 12 had five:
    eco: pair: 18.4 nm, route core_clk_tap_94_net VIA12 (132.732 126.540) pin core_clk_tap_94_net
         u_batch_writer.g_vertex_entry\[0\].u_gate.u_icg/CLK (132.710 126.504)
 
-The stage routes that net again with an obstruction over the old cut.
+The stage routed that net again with an obstruction over the old cut, in
+29 min at 12 threads (19.8 GB at the router's peak), and scanned again:
+
+.. code-block:: text
+
+   eco: 0 router violations after the route, 0 on or beside the 1 rerouted nets
+   eco: V1 scan: 223237 routed, 2331891 power and 155926 cell cuts, 0 corner pairs under 23 nm, 131 s
+   eco: core_clk_tap_94_net wire 1.170 um before, 1.368 um after (+16.9%)
+   eco: 0 other nets changed length
 
 Not done in this record
 -----------------------
 
-At the time of this record the V1 corner ECO, the final stage, the own
-checks and the sign-off run had not run on main run 13, so it has no final
-figures: no sign-off slack, port skew, DRC, clock trunk share, power or
+At the time of this record the final stage, the own checks and the sign-off
+run had not run on main run 13, so it has no final figures: no sign-off slack, port skew, DRC, clock trunk share, power or
 drop. Setup at SS is thin on the flow's extraction (+3.3 ps with the aging
 derate, where main run 12's sign-off read +31.8 ps); whether the sign-off
 run's extraction agrees was not read.

@@ -77,8 +77,9 @@ mode, 78 in shift mode) and -5.2 ps at SS (1), and the slew ECO stopped on it. T
 ECO (`flow/eco_hold.tcl`, commit 247b7b0) is the flow's answer. In main run 13 it added 389 cells,
 routed their nets with no router violation, and read hold on its new extraction at +20.9 ps at SS
 and +6.4 ps at FF in both modes, with setup at SS at +3.3 ps. The V1 corner ECO that follows found
-one via pair under the kit's corner spacing, against main run 12's five. Main run 13 has no final
-layout, no own checks and no sign-off run yet, so none of its figures is signed off.
+one via pair under the kit's corner spacing, against main run 12's five, and left none after routing
+its net again. Main run 13 has no final layout, no own checks and no sign-off run yet, so none of
+its figures is signed off.
 
 Closed:
 - The specification, the plan with the RTL freeze, its outline, planned size by unit, repair margins
