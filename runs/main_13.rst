@@ -286,11 +286,33 @@ The stage routed that net again with an obstruction over the old cut, in
    eco: core_clk_tap_94_net wire 1.170 um before, 1.368 um after (+16.9%)
    eco: 0 other nets changed length
 
+Final layout
+------------
+
+The final stage wrote the database, GDS and extraction. Two own checks were
+run by hand on it, outside ``make signoff``, and the flow's final timing
+reports were read:
+
+.. code-block:: text
+
+   check: clock depth: every clock's sinks at one depth
+   check: core_clk: 333 trunk nets, 758 leaf nets, trunk 81.5% of 4709.0 um on M6 and M7
+   check: reg_clk: 3 trunk nets, 9 leaf nets, trunk 77.1% of 61.1 um on M6 and M7
+   check: all clocks, trunk 81.4% of 4770.1 um on M6 and M7, report in build/batch_splitter/reports/clock_layers.rpt
+   check: clock layers FAILED, under 95%
+   final_setup.rpt: Worst slack 3.3 ps
+   final_hold.rpt: Worst slack 6.4 ps
+
+The trunk share fell to 81.4%, below the 84.0% that main run 10 had and
+that the repair must keep; the trunk is shorter than main run 12's (4,770
+against 6,264 um). Where the trunk's wire below M6 lies, and how many trunk
+pins the tree has now, was not read in this record.
+
 Not done in this record
 -----------------------
 
-At the time of this record the final stage, the own checks and the sign-off
-run had not run on main run 13, so it has no final figures: no sign-off slack, port skew, DRC, clock trunk share, power or
-drop. Setup at SS is thin on the flow's extraction (+3.3 ps with the aging
-derate, where main run 12's sign-off read +31.8 ps); whether the sign-off
+The other own checks and the sign-off run had not run on main run 13 at the
+time of this record, so it has no sign-off figures: no sign-off slack, port
+skew, DRC, power or drop. Setup at SS is thin on the flow's extraction
+(+3.3 ps with the aging derate, where main run 12's sign-off read +31.8 ps); whether the sign-off
 run's extraction agrees was not read.

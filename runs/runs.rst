@@ -384,7 +384,8 @@ SRAMs.
        swapped the root buffer of ``core_clk``; with the hold ECO of commit
        247b7b0 the slew rounds and the hold ECO ran (389 cells, hold +20.9
        at SS and +6.4 at FF after their route); V1 corner ECO: 1 pair,
-       none left; final stage and sign-off not run in this record
+       none left; final layout: ``clock_depth`` passed, trunk 81.4% on
+       M6 and M7 (under 84.0%); sign-off not run in this record
      - +3.3 (flow extraction, SS, after the hold ECO)
      - 0.0
      - +6.4 / 0 (flow extraction, FF, after the hold ECO; -14.9 before it)

@@ -78,8 +78,9 @@ ECO (`flow/eco_hold.tcl`, commit 247b7b0) is the flow's answer. In main run 13 i
 routed their nets with no router violation, and read hold on its new extraction at +20.9 ps at SS
 and +6.4 ps at FF in both modes, with setup at SS at +3.3 ps. The V1 corner ECO that follows found
 one via pair under the kit's corner spacing, against main run 12's five, and left none after routing
-its net again. Main run 13 has no final layout, no own checks and no sign-off run yet, so none of
-its figures is signed off.
+its net again. On main run 13's final layout the own check `clock_depth` passes, and `clock_layers`
+reads 81.4% of 4,770 um on M6 and M7, below the 84.0% that the repair must keep; that is open. Its
+other own checks and its sign-off run have not run, so none of its figures is signed off.
 
 Closed:
 - The specification, the plan with the RTL freeze, its outline, planned size by unit, repair margins
